@@ -1,0 +1,450 @@
+Huntsville-LDPC plan
+====================
+
+Huntsville-LDPC is the read-channel LDPC decoder of a hard-disk SoC. The
+detector streams channel LLRs in from the west, the top packs each codeword
+and hands it to one of eight identical decoding engines, and the top collects
+the decoded codewords in arrival order, checks their CRC and passes them east
+to the buffer manager. The SoC control bridge reaches the registers from the
+north over a request/acknowledge port on its own clock. The target is ASAP7 at
+943 ps (SS, 0.63 V, 100 C) with the product's approved cell list, about
+188,000 placed cells and 128 SRAM macros.
+
+The pins, registers and their protocols are in the interface note. This note is
+the specification of the design behind them.
+
+Code
+----
+
+The code is a regular quasi-cyclic LDPC code with 96x96 circulant
+permutations. Its base matrix has 12 layers and 100 block columns. Every layer
+holds 25 circulants and every block column 3, so n = 9,600, m = 1,152 and
+k = 8,448. Block columns 0 to 87 carry the 1,056 data bytes (1,024 user bytes,
+28 metadata bytes and a CRC-32C over the first 1,052 bytes in the last 4) and
+block columns 88 to 99 carry parity. The circulant structure, which lets a
+whole group of check rows run at once, follows Morello and Mignone, "Il
+sistema DVB-S2 di seconda generazione per la trasmissione via satellite e
+Unicast", Elettronica e Telecomunicazioni, December 2003, section 1. The CRC
+is the outer check against error floors.
+
+Row t of the circulant with shift s joins bit (t + s) mod 96 of its block
+column, and codeword bit 96j + i is bit i of block column j. The shifts are
+built once by model/construct_code.py, which rejects 4-cycles and requires the
+1,152 x 1,152 parity part to be invertible over GF(2). The script writes
+rtl/ldpc_code_pkg.sv with the shift table, each layer's circulant order and
+the bank offsets below, and checks every memory property stated in this note
+at R = 16 and at R = 12.
+
+Arithmetic
+----------
+
+All values are fixed point in units of one channel LLR step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - format
+   * - channel LLR
+     - 5-bit two's complement
+   * - posterior P
+     - 8-bit two's complement, loaded as the sign-extended channel LLR
+   * - check message c2v
+     - 6-bit sign-magnitude (sign, 5-bit magnitude)
+   * - variable message v2c
+     - 8-bit two's complement, and 6-bit sign-magnitude in the recursion
+
+A row of a layer is updated from its 25 posteriors in the layer's circulant
+order k = 0 to 24:
+
+- v2c(k) = sat8(P(k) - c2v_old(k)). The first iteration of a codeword takes
+  every c2v_old as 0, so nothing is cleared between codewords.
+- The recursion input x(k) has the sign of v2c(k) (1 when negative) and the
+  magnitude min(abs(v2c(k)), 31).
+- a ⊞ b has sign sa XOR sb and magnitude
+  clamp(m + T[min(s, 7)] - T[min(d, 7)], 0, 31), where m = min(ma, mb),
+  s = ma + mb, d = abs(ma - mb) and T is the 8-entry correction table of 3-bit
+  entries. The sign is kept when the magnitude is 0.
+- Forward: F(0) = x(0), F(k) = F(k-1) ⊞ x(k). Backward: B(24) = x(24),
+  B(k) = B(k+1) ⊞ x(k).
+- New messages: c2v(0) = B(1), c2v(24) = F(23), and
+  c2v(k) = F(k-1) ⊞ B(k+1) otherwise. The operator is not associative, so
+  this order is part of the specification.
+- P_new(k) = sat8(v2c(k) + c2v(k)), and c2v(k) is stored for the next
+  iteration.
+
+The hard decision of a posterior is 1 when it is negative. An iteration runs
+the 12 layers in order 0 to 11. It holds the stop rule when every row parity
+seen at the reads (the XOR of the 25 hard decisions as read) was even and no
+posterior changed sign between its read and its write-back. The hard
+decisions are then constant over the iteration and satisfy every check. After
+iteration i the engine stops when the rule held or when i equals the limit.
+The status reports i iterations, and converged only when the rule held with
+i below the limit. A word that first satisfies the rule in its last allowed
+iteration is reported as not converged and relies on the CRC.
+
+The default correction table is 3, 2, 2, 2, 1, 1, 1, 1 for entries 0 to 7
+(register value 0x249493), close to ln(1 + exp(-x/4)) in quarter steps.
+
+Schedule
+--------
+
+Each engine has R row units, R = 16 (12 is the accepted alternative). R must
+divide 96, so D = 96/R is 6 (or 8). Value i = Dq + r of a block column is
+held in group word r (0 to D-1) at lane q (0 to R-1). A pass processes row
+group g of one layer, rows Dq + g for q = 0 to R-1, row unit q taking row
+Dq + g. With s = D s_q + s_r, the circulant maps row group g onto group word
+w = (g + s_r) mod D of its column, and row unit q needs lane
+(q + s_q + c) mod R of that word, where c is 1 when g + s_r wraps past D.
+Every access is therefore one aligned word and one R-lane rotation.
+
+A pass reads the layer's 25 posterior words one a cycle in circulant order
+and writes them back in reverse order. Taking t0 as the cycle in which the
+read address of circulant 0 is presented, circulant k is read at t0 + k and
+written back at t0 + 57 - k. The pass spans 58 cycles: 24 of reads, 25 of
+backward recursion and 9 pipeline stages.
+
+.. list-table:: Pass pipeline
+   :header-rows: 1
+
+   * - stage
+     - read side
+     - write side
+   * - 1
+     - SRAM read
+     - posterior add
+   * - 2
+     - read register
+     - rotator stage 1
+   * - 3
+     - rotator stage 1
+     - rotator stage 2
+   * - 4
+     - rotator stage 2
+     - SRAM write
+   * - 5
+     - v2c
+     -
+
+A layer is D passes started 25 cycles apart and then a gap of 33 cycles, so
+that the last pass has written back before the next layer reads those columns.
+Passes of one layer touch disjoint words, because each column appears once in
+a layer.
+
+.. list-table:: Cycle budget of one engine (R = 16)
+   :header-rows: 1
+
+   * - item
+     - cycles
+   * - layer, 6 x 25 + 33
+     - 183
+   * - iteration, 12 layers
+     - 2,196
+   * - codeword period per engine, 8 x 4,800
+     - 38,400
+   * - load at the input rate, with packing latency
+     - 4,860
+   * - 15 iterations
+     - 32,940
+   * - unload of 132 data words and the status word
+     - at most 200
+   * - margin
+     - 400
+
+At R = 12 a layer takes 8 x 25 + 33 = 233 cycles and an iteration 2,796, so
+the iteration limit is 11.
+
+Memory map
+----------
+
+Posterior store: 4 banks of ``fakeram_256x128``, 600 words of R x 8 bits. Word
+w of block column j is in bank (w + C[j]) mod 4 at address 2j + (w >= 4 ? 1 :
+0). C is a 2-bit offset per column from the code package. It is chosen with
+the layer circulant orders so that no cycle reads and writes one bank, taking
+the pass overlap above into account. At R = 16 the data columns 2m and 2m + 1
+have offsets 2 apart, so each pair puts exactly 3 of its 12 words in every
+bank and unload reads four useful words a cycle: 3 cycles per pair of columns,
+132 cycles for the 88 data columns, 192 bits or three output words per pair.
+
+Check-message store: 8 banks of ``fakeram_256x128``. Pass p = 6 x layer + g
+(0 to 71) lives in bank p mod 8 at addresses 25 (p div 8) + k, one word of
+R x 6 bits per circulant, 225 words a bank. A pass's write-backs overlap only
+the next two passes' reads, which are in other banks. At R = 12 the 96 passes
+would need 2,400 words, more than the 2,048 available, so each pass of 25 x 72
+bits is packed into 15 whole SRAM words, read through a two-word holding
+register and written whole in reverse order. Each bank then holds 180 words.
+
+Ring store: 4 ``fakeregfile_64x64`` two-port files as a 64-entry ring. Two
+hold v2c (R x 8 bits) and two the forward results with each lane's posterior
+sign as read (R x 6 + R bits). An entry lives about 50 cycles. The last two
+entries of a pass (circulants 23 and 24) are needed before a registered
+read could return them, so they are bypassed from the pipeline registers.
+
+Engine
+------
+
+The partition ``ldpc_engine`` is hardened once and placed eight times. It
+holds about 22,000 cells besides its 16 macros.
+
+- ``row_unit``, R of them. A forward and a backward boxplus step and the
+  output combine, each in one cycle, plus the v2c subtraction, the posterior
+  add and the parity and sign-change flags of its row. The step is a
+  magnitude compare-select, two lookups in the correction table and a
+  saturating add, built without adder, majority or three-high AOI/OAI cells.
+- ``rotator``. The R-lane read rotator and the inverse write-back rotator, two
+  pipeline stages each.
+- ``layer_sequencer``. Pass and layer counters, the shift and bank tables, the
+  parity and sign-change accumulation, the iteration count and the stop
+  decision, and the load and unload address generation.
+- Load writes the 80-bit dispatch words into the posterior store, each 5-bit
+  lane sign-extended to 8 bits. Unload reads the signs of the 88 data columns
+  four banks at a time and sends 132 words of 64 bits in natural bit order,
+  then the status word.
+- Memories sit behind wrappers: ``sram_256x128`` around ``fakeram_256x128`` and
+  ``regfile_64x64`` around ``fakeregfile_64x64``. The SRAM has no write mask,
+  so every write is a whole word. Its output is registered before any logic.
+
+The engine reports itself free only when it is out of reset and idle. It
+samples the correction table and the iteration limit with the first dispatch
+word of a codeword.
+
+.. list-table:: Engine ports (R = 16)
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, from the top's reset pipeline
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2 each
+     - two scan chains
+   * - ``disp_valid``
+     - in
+     - 1
+     - a dispatch word this cycle
+   * - ``disp_first``
+     - in
+     - 1
+     - word 0 of a codeword, with the configuration
+   * - ``disp_data``
+     - in
+     - 80
+     - 16 lanes of 5 bits, lane q in [5q+4:5q]
+   * - ``disp_corr_table``
+     - in
+     - 24
+     - correction table, valid with ``disp_first``
+   * - ``disp_iter_limit``
+     - in
+     - 4
+     - iteration limit, valid with ``disp_first``
+   * - ``ret_valid``
+     - out
+     - 1
+     - a return word this cycle
+   * - ``ret_last``
+     - out
+     - 1
+     - the engine status word
+   * - ``ret_data``
+     - out
+     - 64
+     - data or engine status
+   * - ``ret_credit``
+     - in
+     - 1
+     - one more word may be sent
+   * - ``sts_free``
+     - out
+     - 1
+     - out of reset and idle
+   * - ``sts_done``
+     - out
+     - 1
+     - decoded, until the status word has been sent
+
+Dispatch words come at most one a cycle, in the order column 0 group word 0,
+column 0 group word 1, and so on to column 99 group word 5 (600 words). Lane q
+of group word r of column j holds LLR 96j + 6q + r. A word with
+``disp_first`` restarts the load from word 0, whether the engine was free or
+loading. After word 599 the engine decodes, then unloads.
+
+The engine sends a return word only against a credit. Its credit count is 0
+after reset, each ``ret_credit`` pulse adds one and each word sent takes one.
+The top never has more than 8 credits outstanding at one engine. The frame is
+132 data words and then the engine status word with ``ret_last``: iterations
+used in [3:0], converged in [4], zeros above. The engine is free again in the
+cycle after its status word is sent.
+
+Top
+---
+
+The top level ``ldpc_top`` holds about 12,000 cells and no SRAMs.
+
+- ``llr_packer``. Input registers at the west pins, a double-buffered
+  96-value column buffer, and six packed words of 16 x 5 bits per column,
+  sent on the dispatch bus while the next column fills.
+- ``dispatcher``. At a start it chooses the engine as the interface note
+  describes and records it in the dispatch-order queue (8 entries of engine
+  and sequence number). It samples ITER_LIMIT and CORR_TABLE in the start
+  cycle and sends them with word 0. An engine is free for dispatch when it
+  reports ``sts_free`` and the top holds no codeword for it.
+- ``collector``. Drains the engines in dispatch order. It grants credits only
+  to the engine at the head of the queue, into an 8-word return buffer,
+  computes the CRC-32C over the 132 data words (64 bits a cycle), builds the
+  status word and feeds an output skid buffer whose registers drive the east
+  pins. After a core reset it first offers the abort word.
+- ``reg_bridge``. Input registers on the ``reg_clk`` side, the request
+  synchronized into ``clk`` by ``sync_2ff``, address, data and direction taken
+  as qualified data, the access performed in one core cycle, the acknowledge
+  synchronized back, and read data captured into ``reg_clk`` flops when the
+  synchronized acknowledge rises, one cycle before ``reg_ack``. A ``reg_clk``
+  copy of the core reset holds ``reg_ack`` low and clears the acknowledge
+  synchronizer while the core is in reset.
+- ``reg_file``. The two configuration registers and the counters, in the core
+  domain.
+- ``reset_sync``, ``clock_gate`` and ``sync_2ff`` wrappers.
+
+The dispatch bus (data, first, per-engine valid and the configuration) and the
+eight return buses are pipelined in the channels between engine columns. No
+ready signal crosses the array combinationally: credits pace the returns.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 0.943 ns (func), 10 ns (shift)
+     - engines and top
+   * - ``reg_clk``
+     - 4.0 ns (func), 10 ns (shift)
+     - register port, ``reg_clk`` side only
+
+``reg_clk`` is asynchronous to ``clk``. Every crossing between them passes a
+``sync_2ff`` or is qualified data behind one, and is bounded at one core
+period.
+
+``rst_n`` and ``reg_rst_n`` enter four-flop synchronizers with asynchronous
+assert and synchronous release, so any pulse lasts at least four cycles inside.
+These are the only flops with an asynchronous reset, and they are left off the
+scan chains. ``test_mode`` bypasses them. The core reset then travels as a
+synchronous reset through four pipeline flops to every core flop: two in the
+top and two in each engine. The top's own logic takes its reset through an
+equal pipeline, so the whole core domain enters and leaves reset on one edge,
+and a start at the first cycle after reset finds every engine free. Every
+other flop has a synchronous reset or none, because the kit's scan flops have
+none. Flops that are always written before they are read (datapath pipelines,
+memories) have no reset.
+
+Modes and test
+--------------
+
+The functional mode has ``scan_en`` and ``test_mode`` at 0 and the shift mode
+both at 1. Every flop but the reset synchronizers is a scan flop (SDFH, inverted
+output only). Chains never mix clocks. Clock gates are ICG cells behind the
+``clock_gate`` wrapper, with their test enable driven by ``scan_en``, and gate
+every register group that has a common enable.
+
+Floorplan
+---------
+
+The block is a 2:1 landscape rectangle. Engines E0 to E3 form the north row,
+mirrored about x, and E4 to E7 the south row, west to east. A horizontal
+channel between the rows holds the top logic: the packer at the west end
+beside the LLR pins, the register bridge and register file in the middle under
+the north-edge register pins, and the collector, CRC and output stage at the
+east end beside the output pins. Narrow channels between engine columns hold
+the repeaters and pipeline flops of the buses. The clock enters at the middle
+of the north edge, so that the trunks to the west and east port registers are
+equal.
+
+Each engine leaves the top a horizontal band on the side facing the central
+channel, in which it routes no M6 signal wiring. Its M6 power straps continue
+through the band at their normal pitch. The band is sized so that the tracks
+left free there are one third of the engine's M6 tracks. The bands of a row
+line up into one east-west corridor that carries the dispatch bus from the
+west and the eight return buses to the collector. The engine's ``disp_`` pins
+sit on its west edge and its ``ret_`` pins on its east edge, inside the band.
+Its other pins sit on the edge facing the channel.
+
+Inside the engine the twelve 256x128 SRAMs stand in six columns of two. Their
+pins are on one vertical edge, so each pair stands back to back with pins
+facing outward, and every pin edge faces a logic column. The posterior pair
+is in the middle with the rotators and row units on either side. The
+check-message pairs are outside and the two-port files sit beside the row
+units. SRAM obstructions stop at M4, so engine wiring crosses the macro columns
+on M5 and M6.
+
+.. list-table:: Main sizes (estimates before the first layout)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - engine macros, 12 x 1,404.5 + 4 x 234.1
+     - 17,790 um2
+   * - engine standard cells after scan, tree and repair
+     - about 3,450 um2
+   * - engine core at 53%, (17,790 + 3,450) / 0.53
+     - about 40,000 um2, near 205 x 195 um
+   * - block die, 4 engine columns and channels by 2 rows and the channel
+     - about 866 x 430 um
+
+The outline is fixed at RTL freeze from the measured cell area.
+
+Power
+-----
+
+Engines route M1 to M6 and keep their supply at or below M6. The top routes
+signals to M7 and carries power on M8 and M9, dropping to the engines' M6
+straps through via stacks. Power enters on M9 from the SoC bump array,
+assumed as VDD and VSS bumps each on a 50 um grid, offset 25 um. The static
+drop limit of 2.5% per rail is shared as 1.5% for the top and 1.0% for each
+engine, because the drops add. For IR, a 256x128 SRAM draws 3.0 mW and a
+64x64 file 1.2 mW at full activity: 38.8 mW of macros per engine and about
+0.31 W for the block, with about 0.2 W of logic.
+
+Timing budgets
+--------------
+
+- The forward and backward steps are single-cycle loops and set the
+  datapath's logic depth.
+- An SRAM read takes 218 ps in its typical-only view, 240 ps after the 10%
+  derate. Every SRAM output is registered before the rotator.
+- The 58-cycle pass holds exactly 9 pipeline stages. A wire stage added later
+  must come out of the rotators or the v2c stage.
+- Input pins feed flops at the west edge and output pins come from flops at
+  the east edge. Port budgets count from the mean clock arrival at the port
+  registers, which must lie within 5% of the period of their mean.
+- The register port's 1.6 ns budgets are met with the bridge 200 um from its
+  pins.
+- Hold at FF at the macro inputs is met by hanging the macro clock pins on a
+  tree branch about 35 ps ahead of the flops that drive them.
+- Crossings between ``reg_clk`` and ``clk`` are bounded at one core period.
+
+Verification
+------------
+
+A bit-true Python model (model/) decodes exactly as this note specifies and
+writes the testbench vectors into tests/cases/. The self-checking top-level
+testbench is written from this note and the interface note. Its sustained run
+sends codewords back to back at 4,800 cycles, every one at the full iteration
+limit, and reports the codeword interval and the lost codewords. The engine is
+tested where it stands, inside the top.
