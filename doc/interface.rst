@@ -264,7 +264,7 @@ write to it or to a read-only register has no effect.
    * - 0x000C
      - ENGINE_STATE
      - RO
-     - 0
+     - 0x0000_00FF
      - [7:0] engine free, [15:8] engine holding a codeword
    * - 0x0010
      - STARTED
@@ -323,7 +323,9 @@ Where requests meet
    * - register write and start in the same core cycle
      - the codeword uses the value from before the write
    * - counter read in a cycle in which it counts
-     - the value from before that cycle's increment
+     - the value from before that cycle's increment (DROPPED and TRUNCATED
+       count one cycle after the start, the delivery counters one cycle
+       after the transfer)
    * - ENGINE_STATE read during a dispatch
      - either the old or the new state, each bit exact for one core cycle
    * - start while an engine unloads or waits in a layer gap

@@ -1,0 +1,137 @@
+// Four-phase register port bridge between reg_clk and the core clock.
+module reg_bridge (
+  // REGISTER PORT SIDE
+  input  logic        reg_clk,
+  input  logic        reg_reset_n,        // register port reset, synchronized
+  input  logic        reg_core_reset_n,   // core reset, synchronized to reg_clk
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [13:0] reg_index,          // byte address bits [15:2]
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+
+  // CORE SIDE
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+  output logic        access,
+  output logic        access_write,
+  output logic [13:0] access_index,
+  output logic [31:0] access_wdata,
+  input  logic [31:0] read_data
+);
+
+  // REGISTER PORT INPUTS
+  // The request flop is reset so that reg_req is ignored until the register
+  // port reset has been released. The others are qualified by it.
+  logic        request;
+  logic        request_write;
+  logic [13:0] request_index;
+  logic [31:0] request_wdata;
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_reset_n) begin
+      request <= 1'b0;
+    end else begin
+      request <= reg_req;
+    end
+    request_write <= reg_write;
+    request_index <= reg_index;
+    request_wdata <= reg_wdata;
+  end
+
+  // REQUEST INTO THE CORE
+  logic request_sync;
+  logic acknowledge;
+  logic capture_clk;
+  logic read_clk;
+  logic [31:0] core_rdata;
+
+  sync_2ff u_request_sync (
+    .clk      (clk),
+    .reset    (reset),
+    .data_in  (request),
+    .data_out (request_sync)
+  );
+
+  // The request fields are held while the request is up, so they are taken
+  // whenever the synchronized request is high and not yet served.
+  clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (request_sync && !acknowledge && !access),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    access_write <= request_write;
+    access_index <= request_index;
+    access_wdata <= request_wdata;
+  end
+
+  // The access takes the cycle after the capture. A request pending across a
+  // core reset finds both flops clear and is served after it.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      access <= 1'b0;
+      acknowledge <= 1'b0;
+    end else begin
+      access <= request_sync && !acknowledge && !access;
+      if (access) begin
+        acknowledge <= 1'b1;
+      end else if (!request_sync) begin
+        acknowledge <= 1'b0;
+      end
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (access),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    core_rdata <= read_data;
+  end
+
+  // ACKNOWLEDGE BACK TO REG_CLK
+  // Both resets clear the acknowledge, so reg_ack stays low while the core is
+  // in reset even if the core had already served the request.
+  logic ack_reset;
+  logic ack_sync;
+  logic rdata_clk;
+
+  assign ack_reset = !reg_reset_n || !reg_core_reset_n;
+
+  sync_2ff u_ack_sync (
+    .clk      (reg_clk),
+    .reset    (ack_reset),
+    .data_in  (acknowledge),
+    .data_out (ack_sync)
+  );
+
+  // Read data is taken as the synchronized acknowledge rises, one cycle
+  // before reg_ack.
+  clock_gate u_rdata_gate (
+    .clk       (reg_clk),
+    .enable    (ack_sync && !reg_ack),
+    .scan_en   (scan_en),
+    .gated_clk (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    reg_rdata <= core_rdata;
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (ack_reset) begin
+      reg_ack <= 1'b0;
+    end else begin
+      reg_ack <= ack_sync;
+    end
+  end
+
+endmodule
