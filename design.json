@@ -63,8 +63,12 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=registers",
+      "+test=backpressure",
+      "+test=core_reset"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/ldpc_model.py",

@@ -53,8 +53,12 @@
     "seconds": 40,
     "instance": "dut.g_engine[0].u_engine",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=registers",
+      "+test=backpressure",
+      "+test=core_reset"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/ldpc_model.py",

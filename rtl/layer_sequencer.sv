@@ -811,8 +811,19 @@ module layer_sequencer
   assert property (@(posedge clk) disable iff (reset) (message_read_hit & message_write_hit) == 8'd0);
 
   // The write-back of circulant 0 closes a pass 57 cycles after its first read.
+  // The check waits 57 cycles after reset, because a reset drops passes in flight.
+  logic [5:0] cycles_since_reset;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cycles_since_reset <= '0;
+    end else if (cycles_since_reset != 6'd57) begin
+      cycles_since_reset <= cycles_since_reset + 6'd1;
+    end
+  end
+
   /* verilator lint_off TICKCOUNT */
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset || (cycles_since_reset != 6'd57))
     $past(stage_valid[1] && (stage_circulant[1] == 5'd0), 57) == pins_pass_end);
   /* verilator lint_on TICKCOUNT */
 
