@@ -22,7 +22,7 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 # The SRAM and register-file views are typical only, so their delays take 10% each way.
 set memories [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
-if {[llength $memories] != 2} {
+if {[llength $memories] < 2} {
     error "ldpc_engine.sdc: the Liberty of fakeram_256x128 and fakeregfile_64x64 must be read first"
 }
 set_timing_derate -early 0.90 -cell_delay $memories
@@ -52,7 +52,12 @@ set_output_delay {*}$core -min 0 [get_ports {ret_valid ret_last ret_data[*] sts_
 
 # Reset and test
 # rst_n is the top's pipelined synchronous reset, so it is an ordinary input here.
-set_input_delay {*}$core -max $budget [get_ports {rst_n scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {rst_n scan_en test_mode scan_in[*]}]
+set_input_delay {*}$core -max $budget [get_ports {rst_n scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {rst_n scan_in[*]}]
+
+# scan_en and test_mode are static in both signed-off modes. A zero budget gives the flow the whole cycle for
+# their trees to every scan flop and clock gate.
+set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 set_output_delay {*}$core -max $budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

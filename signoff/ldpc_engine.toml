@@ -18,10 +18,14 @@ sdc = ["constraints/ldpc_engine.sdc", "constraints/ldpc_engine_driver.sdc", "con
 
 # PORT BUDGETS
 # The top launches and captures every engine port in channel flops beside the engine and keeps half the period.
+# scan_en and test_mode are static in both modes and carry no budget.
 [[timing.port]]
-name = ["*"]
+name = ["disp_*", "ret_*", "sts_*", "rst_n", "scan_in*", "scan_out*"]
 input_pct = [0, 50]
 output_pct = [0, 50]
+
+[[timing.port]]
+name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 18
 

@@ -1,0 +1,163 @@
+LEVEL       ?= ldpc_engine
+NUM_THREADS ?= 4
+PYTHON      ?= python3
+YOSYS       ?= yosys
+OPENROAD    ?= openroad
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR    := /tmp
+export LEVEL NUM_THREADS PYTHON
+
+ROLE       := $(if $(filter ldpc_top,$(LEVEL)),top,engine)
+OUT        := build/flow/$(LEVEL)
+ENGINE_OUT := build/flow/ldpc_engine
+CELLS      := build/cells/dont_use.txt build/cells/approved_cells.txt build/cells/clock_cells.txt
+
+export RTL_FILES := $(shell $(PYTHON) flow/rtl_files.py $(LEVEL))
+export SDC_FILE  := constraints/$(LEVEL).sdc
+export SDC_DRIVER_FILE := constraints/$(LEVEL)_driver.sdc
+
+COMMON      := flow/settings.tcl flow/open.tcl
+LEF_DIR     := $(FLOW_HOME)/platforms/asap7/lef
+REPORT_LEFS := $(wildcard $(LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef) $(LEF_DIR)/fakeram_256x128.lef \
+               $(LEF_DIR)/fakeregfile_64x64.lef $(wildcard $(ENGINE_OUT)/abstract/ldpc_engine.lef)
+SYNTH_IN    := $(RTL_FILES) $(CELLS) flow/synth.tcl flow/settings.tcl
+FLOORPLAN_IN = $(OUT)/1_synth.v $(COMMON) flow/$(ROLE)_floorplan.tcl
+PDN_IN       = $(OUT)/2_floorplan.odb $(COMMON) flow/$(ROLE)_pdn.tcl
+GPL_IN       = $(OUT)/3_pdn.odb $(COMMON) $(CELLS) $(SDC_FILE) $(SDC_DRIVER_FILE) flow/global_place.tcl flow/scan.tcl
+PLACE_IN     = $(OUT)/4_1_gpl.odb $(COMMON) $(CELLS) $(SDC_FILE) $(SDC_DRIVER_FILE) flow/detail_place.tcl
+
+ifeq ($(ROLE),top)
+FLOORPLAN_IN += $(ENGINE_OUT)/abstract/ldpc_engine.lef
+GPL_IN       += $(ENGINE_OUT)/abstract/ldpc_engine_ss.lib
+PLACE_IN     += $(ENGINE_OUT)/abstract/ldpc_engine_ss.lib
+endif
+
+# Run a tool with its log, from the project's root.
+openroad = $(OPENROAD) -no_init -threads $(NUM_THREADS) -exit $(1) > $(OUT)/logs/$(2).log 2>&1 \
+           || (tail -20 $(OUT)/logs/$(2).log; exit 1)
+
+# An input stamp changes only when the content of the stage's inputs changes.
+define stamp
+	@mkdir -p $(OUT)/logs $(OUT)/reports
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+.DELETE_ON_ERROR:
+
+.PHONY: all cells synth floorplan pdn gpl place abstract ci-place check-placed check-floorplan pictures clean FORCE
+all: place
+
+# CELL LISTS
+cells: $(CELLS)
+$(CELLS) &: flow/cells/approved_cells.py
+	$(PYTHON) flow/cells/approved_cells.py --out build/cells
+
+# SYNTHESIS
+synth: $(OUT)/1_synth.v
+$(OUT)/.synth.sha: $(SYNTH_IN) FORCE
+	$(stamp)
+$(OUT)/1_synth.v: $(OUT)/.synth.sha
+	$(YOSYS) -c flow/synth.tcl > $(OUT)/logs/1_synth.log 2>&1 || (tail -20 $(OUT)/logs/1_synth.log; exit 1)
+	$(PYTHON) flow/count_cells.py $@ --top $(LEVEL) --lef $(REPORT_LEFS) --json $(OUT)/reports/synth_cells.json > $(OUT)/reports/synth_cells.txt
+	@head -12 $(OUT)/reports/synth_cells.txt
+
+# FLOORPLAN
+floorplan: $(OUT)/2_floorplan.odb
+$(OUT)/.floorplan.sha: $(FLOORPLAN_IN) FORCE
+	$(stamp)
+$(OUT)/2_floorplan.odb: $(OUT)/.floorplan.sha
+	$(call openroad,flow/$(ROLE)_floorplan.tcl,2_floorplan)
+
+# POWER GRID
+pdn: $(OUT)/3_pdn.odb
+$(OUT)/.pdn.sha: $(PDN_IN) FORCE
+	$(stamp)
+$(OUT)/3_pdn.odb: $(OUT)/.pdn.sha
+	$(call openroad,flow/$(ROLE)_pdn.tcl,3_pdn)
+
+# PLACEMENT
+gpl: $(OUT)/4_1_gpl.odb
+$(OUT)/.gpl.sha: $(GPL_IN) FORCE
+	$(stamp)
+$(OUT)/4_1_gpl.odb: $(OUT)/.gpl.sha
+	$(call openroad,flow/global_place.tcl,4_1_gpl)
+
+place: $(OUT)/4_2_place.odb
+$(OUT)/.place.sha: $(PLACE_IN) FORCE
+	$(stamp)
+$(OUT)/4_2_place.odb: $(OUT)/.place.sha
+	$(call openroad,flow/detail_place.tcl,4_2_place)
+	$(PYTHON) flow/count_cells.py $(OUT)/4_place.v --top $(LEVEL) --lef $(REPORT_LEFS) > $(OUT)/reports/place_cells.txt
+	@grep "^wns\|^tns" $(OUT)/reports/4_timing.txt
+	@head -9 $(OUT)/reports/place_cells.txt
+
+# ENGINE VIEWS FOR THE TOP
+abstract: $(ENGINE_OUT)/abstract/ldpc_engine.lef $(ENGINE_OUT)/abstract/ldpc_engine_ss.lib
+$(ENGINE_OUT)/abstract/ldpc_engine.lef $(ENGINE_OUT)/abstract/ldpc_engine_ss.lib &: $(ENGINE_OUT)/4_2_place.odb flow/abstract.tcl $(COMMON)
+	@mkdir -p $(ENGINE_OUT)/abstract
+	LEVEL=ldpc_engine SDC_FILE=constraints/ldpc_engine.sdc $(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/abstract.tcl \
+	  > $(ENGINE_OUT)/logs/5_abstract.log 2>&1 || (tail -20 $(ENGINE_OUT)/logs/5_abstract.log; exit 1)
+
+# CHECKS
+# CI places the engine only through global placement, then holds it to the
+# constraints, the macro rules, the power grid and the floorplan targets.
+ci-place:
+	$(MAKE) LEVEL=ldpc_engine cells gpl
+	$(MAKE) LEVEL=ldpc_engine check-placed CHECK_ODB=$(ENGINE_OUT)/4_1_gpl.odb CHECK_LEGAL=0
+
+CHECK_ODB   ?= $(OUT)/4_2_place.odb
+CHECK_LEGAL ?= 1
+export CHECK_ODB CHECK_LEGAL
+check-placed:
+	@mkdir -p $(OUT)/logs $(OUT)/reports
+	@rm -f $(OUT)/reports/checks.txt
+	$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/checks.tcl > $(OUT)/logs/checks.log 2>&1; status=$$?; \
+	  cat $(OUT)/reports/checks.txt 2>/dev/null || tail -20 $(OUT)/logs/checks.log; exit $$status
+	$(MAKE) check-floorplan
+
+check-floorplan:
+	$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/floorplan_facts.tcl > $(OUT)/logs/floorplan_facts.log 2>&1 \
+	  || (tail -20 $(OUT)/logs/floorplan_facts.log; exit 1)
+	$(PYTHON) flow/check_floorplan.py $(OUT)/reports/floorplan_facts.json
+
+# PICTURES
+pictures: $(OUT)/4_2_place.odb
+	@mkdir -p doc/pictures
+	$(KLAYOUT_PYTHON) flow/pictures.py $(OUT)/4_2_place.def doc/pictures/$(LEVEL)_place.png \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(REPORT_LEFS)
+
+clean:
+	rm -rf $(OUT)
+
+# BACK END
+include flow/backend.mk
+
+# CONTINUOUS INTEGRATION
+# The function checks and the flow run side by side. The early runs use the placed engine's SS view for
+# every corner, because the routed engine's views do not exist before the full pass.
+SIGNOFF_JOBS ?= 8
+ENGINE_PLACED_LIB := $(ENGINE_OUT)/abstract/ldpc_engine_ss.lib
+
+.PHONY: ci ci-model ci-function ci-flow
+ci: ci-model
+	$(MAKE) -j2 ci-function ci-flow
+
+ci-model:
+	$(PYTHON) model/construct_code.py --check-only
+	$(PYTHON) model/test_model.py
+	$(PYTHON) flow/cells/test_cells.py
+
+ci-function:
+	signoff run signoff/ldpc_engine.toml --only lock,design,bench -j 4 --out build/signoff/ci_engine_function
+	signoff run signoff/ldpc_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_function
+
+ci-flow:
+	$(MAKE) ci-place
+	$(MAKE) LEVEL=ldpc_engine place abstract
+	$(MAKE) LEVEL=ldpc_top synth
+	signoff run signoff/ldpc_engine.toml --early $(ENGINE_OUT)/4_1_gpl.odb -j 2 --out build/signoff/ci_engine_early
+	signoff run signoff/ldpc_top.toml --early build/flow/ldpc_top/1_synth.v -D engine_tt=$(ENGINE_PLACED_LIB) \
+	  -D engine_ff=$(ENGINE_PLACED_LIB) -j 2 --out build/signoff/ci_top_early

@@ -1,0 +1,221 @@
+source flow/settings.tcl
+source flow/open.tcl
+source flow/backend.tcl
+
+set step $::env(CTS_STEP)
+set block [ord::get_db_block]
+
+# CLOCK TREE
+# The tree is built with SS alone loaded, because the resizer bars every cell
+# that a declared corner has no view of, and the SDC can be read only before
+# the FF views join.
+if {$step eq "tree"} {
+  read_db $out_dir/4_2_place.odb
+  set_thread_count $threads
+  read_timing_views
+  read_sdc $::env(SDC_FILE)
+  read_sdc $::env(SDC_DRIVER_FILE)
+  set_wire_parasitics
+  set block [ord::get_db_block]
+
+  # The macros' views ask 50 ps of hold on every input, more than the driving
+  # flops give at FF. Their clock pins leave the root net here, so that the
+  # tree builder balances the registers alone, and the repair step hangs them
+  # on an earlier branch.
+  set clock_net [[$block findBTerm clk] getNet]
+  set taken 0
+  foreach inst [find_insts fake*] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {clk wclk rclk}} {
+        if {[$iterm getNet] ne $clock_net} { error "[$inst getName] is not clocked from the root net" }
+        $iterm disconnect
+        incr taken
+      }
+    }
+  }
+  puts "macro clock pins taken off the tree: $taken"
+
+  set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+  bar_all_but_clock_cells
+  clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers \
+    -sink_clustering_enable
+  repair_clock_nets
+  restore_approved_cells
+  detailed_placement
+  check_placement -verbose
+
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  report_clock_skew -setup
+  write_db $out_dir/5_1_tree.odb
+  exit
+}
+
+read_db $out_dir/5_1_tree.odb
+set_thread_count $threads
+read_backend_views
+set block [ord::get_db_block]
+set db [ord::get_db]
+set clock_net [[$block findBTerm clk] getNet]
+set macro_clock_pins {}
+foreach inst [find_insts fake*] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk wclk rclk}} { dict lappend macro_clock_pins $inst $iterm }
+  }
+}
+estimate_parasitics -placement
+report_clock_skew -setup -scenes ss
+report_clock_skew -hold -scenes ff
+
+# MACRO BRANCH
+# Each macro gets a clock buffer of its own beside its pin edge, fed from the
+# ungated root tree at the tap whose FF arrival, plus the buffer, lands the
+# macro's clock 35 ps ahead of the registers' mean.
+set macro_lead 35.0
+set macro_buffer BUFx8_ASAP7_75t_L
+
+set flop_arrivals {}
+foreach pin [all_registers -clock_pins] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {![string match SDFH* $master] && ![string match DFF* $master]} { continue }
+  lappend flop_arrivals [get_property $pin arrival_min_rise]
+}
+set flop_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
+set target [expr {$flop_mean - $macro_lead}]
+puts [format "registers at FF: mean clock arrival %.1f ps, macro target %.1f ps" $flop_mean $target]
+
+# Taps are the outputs of the buffers between the clock port and the clock
+# gates, since the macros' clock is not gated.
+proc root_tree_taps {net} {
+  set taps {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    if {![string match {BUF*} [[$inst getMaster] getName]]} { continue }
+    set output [$inst findITerm Y]
+    # Dummy loads of the tree builder drive nothing.
+    if {[$output getNet] eq "NULL"} { continue }
+    lappend taps $output
+    lappend taps {*}[root_tree_taps [$output getNet]]
+  }
+  return $taps
+}
+set taps [root_tree_taps $clock_net]
+puts "root tree taps: [llength $taps]"
+
+proc tap_arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_min_rise]
+}
+
+proc distance_um {iterm x y} {
+  lassign [$iterm getAvgXY] found tap_x tap_y
+  return [expr {[um [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]}]
+}
+
+# A tap costs its arrival error plus 0.3 ps for every micron of wire beyond
+# 15 um, since a long unbuffered branch adds more delay than the tap saves.
+proc best_tap {taps x y wanted} {
+  set best {}
+  set best_cost 1e9
+  foreach tap $taps {
+    set far [expr {max(0.0, [distance_um $tap $x $y] - 15.0)}]
+    set cost [expr {abs([tap_arrival $tap] - $wanted) + 0.3 * $far}]
+    if {$cost < $best_cost} {
+      set best $tap
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+proc place_branch {buffer tap} {
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} { $input disconnect }
+  $input connect [$tap getNet]
+}
+
+proc clock_pin_arrival {macro} {
+  foreach iterm [$macro getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk wclk}} {
+      return [get_property [get_pins "[$macro getName]/[[$iterm getMTerm] getName]"] arrival_min_rise]
+    }
+  }
+}
+
+# The buffer stands just outside the macro's halo, level with its clock pin.
+# Its delay and wire are taken as 30 ps at first, and then as measured.
+set branches {}
+set index 0
+foreach {macro pins} $macro_clock_pins {
+  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+  set box [$macro getBBox]
+  set outward [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? -1 : 1}]
+  set x [expr {$pin_x + $outward * [dbu [expr {$macro_halo + 1.0}]]}]
+  set buffer [odb::dbInst_create $block [$db findMaster $macro_buffer] macro_clock_buffer_$index]
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  set branch_net [odb::dbNet_create $block macro_clock_$index]
+  $branch_net setSigType CLOCK
+  [$buffer findITerm Y] connect $branch_net
+  foreach pin $pins { $pin connect $branch_net }
+  set tap [best_tap $taps $x $pin_y [expr {$target - 30.0}]]
+  place_branch $buffer $tap
+  dict set branches $macro [list $buffer $x $pin_y $tap]
+  incr index
+}
+global_connect
+estimate_parasitics -placement
+
+# A macro more than 4 ps off its target moves to the tap that its measured
+# buffer and wire delay call for, in up to three rounds.
+foreach round {1 2 3} {
+  set moved 0
+  dict for {macro branch} $branches {
+    lassign $branch buffer x y tap
+    set arrival [clock_pin_arrival $macro]
+    if {abs($arrival - $target) <= 4.0} { continue }
+    set lag [expr {$arrival - [tap_arrival $tap]}]
+    set better [best_tap $taps $x $y [expr {$target - $lag}]]
+    if {$better eq $tap} { continue }
+    place_branch $buffer $better
+    dict set branches $macro [list $buffer $x $y $better]
+    incr moved
+  }
+  puts "macro branches moved in round $round: $moved"
+  if {!$moved} { break }
+  estimate_parasitics -placement
+}
+
+set file [open $out_dir/reports/5_macro_clock.txt w]
+puts $file [format "%-28s %-40s %9s %9s %9s" macro tap tap_ps clock_ps lead_ps]
+dict for {macro branch} $branches {
+  lassign $branch buffer x y tap
+  set arrival [clock_pin_arrival $macro]
+  puts $file [format "%-28s %-40s %9.1f %9.1f %9.1f" [$macro getName] "[[$tap getInst] getName]/Y" \
+                [tap_arrival $tap] $arrival [expr {$flop_mean - $arrival}]]
+}
+puts $file [format "register mean clock arrival at FF %.1f ps, target lead %.1f ps" $flop_mean $macro_lead]
+close $file
+
+# REPAIR
+# Setup is repaired at SS and hold at FF, with a few picoseconds of hold kept
+# for flat timing at the top, which reads hold inside a block 4 to 6 ps worse.
+set hold_margin 6.0
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+report_stage 5_cts
+set file [open $out_dir/reports/5_macro_clock.txt a]
+dict for {macro branch} $branches {
+  set pins [get_pins -of_objects [get_cells [$macro getName]] -filter "direction == input"]
+  puts $file [format "%-28s hold slack at FF %.1f ps" [$macro getName] [worst_slack_at $pins min]]
+}
+close $file
+
+write_db $out_dir/5_2_cts.odb

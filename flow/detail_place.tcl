@@ -1,0 +1,33 @@
+source flow/settings.tcl
+source flow/open.tcl
+
+read_db $out_dir/4_1_gpl.odb
+read_timing_views
+set_thread_count $threads
+setup_timing
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_last_gasp
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+set report $out_dir/reports/4_timing.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded > $report
+report_checks -path_delay max -group_path_count 20 -format end >> $report
+report_wns
+report_tns
+report_wns >> $report
+report_tns >> $report
+report_design_area
+write_verilog $out_dir/4_place.v
+write_def $out_dir/4_2_place.def
+
+write_db $out_dir/4_2_place.odb

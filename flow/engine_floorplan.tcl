@@ -1,0 +1,152 @@
+source flow/settings.tcl
+source flow/open.tcl
+
+read_physical_views
+read_verilog $out_dir/1_synth.v
+link_design $level
+
+# CORE SIZE
+# Scan swaps each DFFHQNxN for SDFHxN, so its area is counted before sizing.
+set cell_area 0.0
+set macro_area 0.0
+set scan_area 0.0
+set db [ord::get_db]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+    set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set scan_area [expr {$scan_area + [um [$twin getWidth]] * [um [$twin getHeight]] - $area}]
+  }
+}
+set placed_area [expr {($cell_area + $scan_area) * $engine_cell_growth + $macro_area}]
+set core_area [expr {$placed_area / $engine_util}]
+set core_height [snap [expr {sqrt($core_area * $engine_aspect)}] $y_grid]
+set core_width [snap [expr {$core_area / $core_height + $x_grid}] $x_grid]
+puts [format "cells %.1f um2, scan %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
+        $cell_area $scan_area $macro_area $core_width $core_height]
+
+# A thin margin keeps the outer rails' vias inside the die.
+set die_width [expr {$core_width + 2 * $die_margin_x}]
+set die_height [expr {$core_height + 2 * $die_margin_y}]
+set core_right [expr {$die_margin_x + $core_width}]
+set core_top [expr {$die_margin_y + $core_height}]
+initialize_floorplan -die_area "0 0 $die_width $die_height" \
+  -core_area "$die_margin_x $die_margin_y $core_right $core_top" -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+
+# MACROS
+# Six SRAM columns of two. Each pair stands back to back with its pins facing
+# outward, so every pin edge faces a logic column: check messages, posteriors,
+# check messages from west to east.
+set sram_width [um [[$db findMaster fakeram_256x128] getWidth]]
+set sram_height [um [[$db findMaster fakeram_256x128] getHeight]]
+set regfile_width [um [[$db findMaster fakeregfile_64x64] getWidth]]
+set logic_width [expr {$core_width - 6 * $sram_width}]
+set outer_width [snap [expr {0.15 * $logic_width}] $x_grid]   ;# bank interfaces
+set inner_width [snap [expr {0.35 * $logic_width}] $x_grid]   ;# rotators and row units
+
+set column_x {}
+set x [snap [expr {$die_margin_x + $outer_width}] $x_grid]
+foreach pair {0 1 2} {
+  lappend column_x $x [snap [expr {$x + $sram_width + $x_grid}] $x_grid]
+  set x [snap [expr {[lindex $column_x end] + $sram_width + $inner_width + $x_grid}] $x_grid]
+}
+set bottom_y [expr {[snap $die_margin_y $m4_pitch] + $m4_pitch}]
+set top_y [snap [expr {$core_top - $sram_height}] $m4_pitch]
+
+set columns [list [lrange [find_insts fakeram_256x128 *g_msg*] 0 3] \
+                  [find_insts fakeram_256x128 *g_post*] \
+                  [lrange [find_insts fakeram_256x128 *g_msg*] 4 7]]
+foreach pair {0 1 2} {
+  set banks [lindex $columns $pair]
+  if {[llength $banks] != 4} { error "SRAM pair $pair has [llength $banks] banks, not 4" }
+  foreach bank $banks slot {0 1 2 3} {
+    set column [expr {2 * $pair + $slot / 2}]
+    set orient [expr {$slot / 2 ? "MY" : "R0"}]
+    set y [expr {$slot % 2 ? $top_y : $bottom_y}]
+    place_macro -macro_name [$bank getName] -location [list [lindex $column_x $column] $y] -orientation $orient -exact
+  }
+}
+
+# The two-port files stand one above the other in the middle of each inner
+# column, beside the row units, with their pins facing the posterior pair.
+set regfiles [concat [find_insts fakeregfile_64x64 *g_v2c*] [find_insts fakeregfile_64x64 *g_fwd*]]
+if {[llength $regfiles] != 4} { error "found [llength $regfiles] two-port files, not 4" }
+set regfile_height [um [[$db findMaster fakeregfile_64x64] getHeight]]
+foreach lower {0 1} upper {2 3} side {0 1} orient {MY R0} {
+  set column_left [expr {[lindex $column_x [expr {2 * $side + 1}]] + $sram_width}]
+  set column_right [lindex $column_x [expr {2 * $side + 2}]]
+  set x [snap [expr {($column_left + $column_right - $regfile_width) / 2}] $x_grid]
+  set upper_y [snap [expr {$bottom_y + $regfile_height + 2 * $macro_halo + $m4_pitch}] $m4_pitch]
+  place_macro -macro_name [[lindex $regfiles $lower] getName] -location [list $x $bottom_y] -orientation $orient -exact
+  place_macro -macro_name [[lindex $regfiles $upper] getName] -location [list $x $upper_y] -orientation $orient -exact
+}
+foreach inst [find_insts fake*] { $inst setPlacementStatus FIRM }
+
+# ROWS AND TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# TOP BUS BAND
+# The top runs its buses on M6 along the engine edge that faces the central
+# channel. The band is grown from that edge until the M6 tracks that the power
+# straps leave free in it make up a third of the engine's M6 tracks.
+set m6_track_pitch 0.064
+set m6_track_offset 0.016
+set m6_spacing 0.032
+set m6_wire 0.032
+dict with m6_strap {
+  set strap_centres [list [expr {$die_margin_y + $offset + $width / 2}] [expr {$die_margin_y + $offset + 1.5 * $width + $spacing}]]
+  set keep_off [expr {$width / 2 + $m6_spacing + $m6_wire / 2}]
+  set strap_pitch $pitch
+}
+proc track_is_free {y} {
+  global strap_centres keep_off strap_pitch
+  foreach centre $strap_centres {
+    set phase [expr {fmod($y - $centre, $strap_pitch)}]
+    if {$phase < 0} { set phase [expr {$phase + $strap_pitch}] }
+    if {$phase < $keep_off || $strap_pitch - $phase < $keep_off} { return 0 }
+  }
+  return 1
+}
+set track_count [expr {int(floor(($die_height - $m6_track_offset) / $m6_track_pitch)) + 1}]
+set needed [expr {int(ceil($track_count * $band_share))}]
+set free 0
+set track [expr {$track_count - 1}]
+while {$free < $needed} {
+  incr free [track_is_free [expr {$m6_track_offset + $track * $m6_track_pitch}]]
+  incr track -1
+}
+set band_bottom [snap [expr {$m6_track_offset + ($track + 1) * $m6_track_pitch}] $y_grid]
+set band_height [expr {$die_height - $band_bottom}]
+set block [ord::get_db_block]
+odb::dbObstruction_create $block [[$db getTech] findLayer M6] 0 [dbu $band_bottom] [dbu $die_width] [dbu $die_height]
+puts [format "M6 tracks %d, free in band %d, band %.3f um from y = %.3f" $track_count $free $band_height $band_bottom]
+
+# PINS
+# Dispatch enters on the west edge and return leaves on the east edge, both
+# inside the band. Everything else is on the edge that faces the central channel.
+set pins_west {}
+set pins_east {}
+set pins_north {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  switch -glob $name {
+    disp_* { lappend pins_west $name }
+    ret_*  { lappend pins_east $name }
+    default { lappend pins_north $name }
+  }
+}
+set band_range "[expr {$band_bottom + 1}]-[expr {$die_height - 1}]"
+set_io_pin_constraint -pin_names $pins_west -region left:$band_range
+set_io_pin_constraint -pin_names $pins_east -region right:$band_range
+set_io_pin_constraint -pin_names $pins_north -region top:*
+place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -min_distance 0.096
+
+write_db $out_dir/2_floorplan.odb
