@@ -1,0 +1,224 @@
+Runs
+====
+
+Every run was made on the committed scripts of its day, four threads for
+placement and repair and eight for routing. Figures are at SS with 5% OCV,
+28 ps setup uncertainty and the 10% macro derate, unless a column says
+otherwise. SRAM and register-file timing rests on the kit's typical-only
+views, so every slack involving a macro is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold at FF (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - cells
+   * - S1
+     - engine
+     - synthesis, R = 16 and R = 12
+     -
+     -
+     -
+     -
+     -
+     - 3,259 / 3,071
+     - 30,816 / 28,882
+   * - E1
+     - engine
+     - placement, failed
+     - +95 (false)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - E2
+     - engine
+     - placement
+     - -38.9
+     - -6,963
+     - not timed
+     -
+     -
+     - 4,173
+     - 41,585 (6,956 taps)
+   * - E3
+     - engine
+     - clock tree and repair
+     - +1.0
+     - 0
+     - +4.7
+     -
+     -
+     - 4,278
+     - 36,552 (no taps)
+   * - E4
+     - engine
+     - global route, stopped
+     -
+     -
+     -
+     - 15,763
+     -
+     -
+     -
+   * - T1
+     - top
+     - placement
+     - -102.9
+     - -500
+     - not timed
+     -
+     -
+     - 2,768
+     - 26,533 (11,045 taps)
+   * - B1
+     - top
+     - bench on RTL (signoff)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - M1
+     - top
+     - mutants on RTL (signoff)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
+S1: row units per engine
+------------------------
+
+The first synthesis of the full engine, with the flow's own script and the
+approved list, gave 30,816 cells at R = 16 and 28,882 at R = 12 (3,259 and
+3,071 um2). The rule was to take the count nearest the 22,000-cell estimate,
+which is R = 12 by 1,934 cells (6%). We kept R = 16:
+
+- The requirements give every codeword up to 15 iterations. At R = 12 the
+  limit falls to 11.
+- Most of the saving is eaten by the packed check-message store that R = 12
+  needs (about 5,500 cells in ``message_pack``).
+- The R = 12 message path selects bytes in the v2c stage and arrived at about
+  1,220 ps before buffering, against 943 ps.
+
+Both sizes stay in the RTL and pass the same model vectors. Both counts are
+well above the estimate and below the locked bound of 44,000. The row units
+take 16,500 of the cells, 1,031 each, because each forward, backward and
+combine step looks up both orderings of the difference to keep the loop
+under 700 ps.
+
+E1: placement that timed without clocks
+---------------------------------------
+
+The first placement of the real engine reported +95 ps of setup slack, which
+was too good. The scan swap had rebuilt each flop from its SIGNAL pins and
+dropped CLK, whose pin type is CLOCK, so the registers were unclocked and
+their paths untimed. The swap now copies every pin, and the CI checks count
+unclocked registers. The next run is E2.
+
+E2: engine placement
+--------------------
+
+::
+
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    wns max -38.93
+    tns max -6963.45
+    Design area 21963 um^2 54% utilization.
+
+The worst paths run from the registered message-bank select through the 8:1
+bank multiplexer and the row unit's subtract and saturate into ``x``
+(-38.9 ps, g_row[8]). The forward boxplus loop comes next. Almost all of the
+TNS came from ``scan_en`` with half the period as input delay, fanning out to
+4,300 scan-enable pins. No signed-off mode times those paths, so the engine
+SDC now gives ``scan_en`` and ``test_mode`` no budget, like the top's. The
+band leaves 1,054 of 3,105 M6 tracks free (33.9%).
+
+E3: engine clock tree
+---------------------
+
+The 20 macro clock pins were taken off the root net, the register tree was
+built from the clock list, and each macro then got a buffer tapped so that its
+FF clock arrives 35 ps ahead of the registers' mean (26 to 48 ps came out).
+Setup was repaired at SS and hold at FF with a 6 ps margin.
+
+::
+
+    [INFO RSZ-0046] Found 837 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 810 hold buffers.
+    setup_wns_ps 1.03
+    hold_wns_ps 4.72
+    hold_wns_macro_pins_ff_ps 5.57
+
+No hold buffer went to a macro input, so the early branch does its job. Most
+hold buffers sit on scan hops between flops under different clock gates,
+because the tree builder balances the 72 gated branches only roughly against
+the ungated flops (arrivals from 366 to 478 ps). The cell report on this
+database gave 0 unapproved cells, 0 clock drivers outside the clock list and
+14.05% SLVT.
+
+E4: engine global route
+-----------------------
+
+::
+
+    [INFO GRT-0101] Running extra iterations to remove overflow.
+    [INFO GRT-0102] Start extra iteration 14/50
+
+A five-round diagnostic route gave an overflow of 15,763, almost all on M2
+and M4, at 23% average use. Every overflowing cell lies over an upper SRAM
+pair inside the engine's bus band. There the SRAM obstructions take M1 to M4
+and the band takes M6, so no horizontal track crosses a macro column in the
+top 82 um, yet the placer put logic and pins in the logic columns inside the
+band. The run was stopped at iteration 14. The next run keeps standard cells
+out of the band in the inner logic columns, so every crossing happens on M6
+below the band or in the channel between the SRAM rows. Detailed routing waits
+for a global route without overflow.
+
+T1: top placement
+-----------------
+
+The top synthesized to 12,985 cells with the engines as black boxes timed by
+the placed engine's SS view. The die is 877.8 x 438.5 um, with 10.4 um
+channels between engine columns and a 32.4 um central channel. Placement
+ended at -102.9 ps WNS and -500 ps TNS. The worst paths were the scan inputs
+(budgeted at 30% of the 943 ps period although chains span the die), the
+upper half of a 32-bit status counter (-58 ps) and, in an earlier run, the
+packer's valid into its send select (-80 ps).
+
+B1 and M1: bench and mutants
+----------------------------
+
+``signoff run signoff/ldpc_top.toml --only lock,design,bench`` passed all four
+runs (77 s for the four in parallel) and printed
+``bench_codeword_interval_cycles=4800`` and ``bench_lost_codewords=0``.
+
+The mutant run caught 25 of 30 in the draw over all modules (85% needed) and
+passed the control draw. The survivors:
+
+- ``rtl/boxplus.sv``: the clamp constant in ``corrected < 0`` changed to 1,
+  which gives 0 either way and is likely equivalent.
+- ``rtl/reg_bridge.sv``: the capture gate's enable inverted, which cannot
+  change the captured fields while the requester follows the four-phase rule.
+- ``rtl/reg_file.sv``: bit 29 of a 32-bit counter, out of reach of a short
+  run.
+- ``rtl/layer_sequencer.sv`` (engine 4) and ``rtl/boxplus.sv`` (engine 5):
+  the bench never gave those engines an early-stopping codeword or a
+  correction entry of 4 or more.
+
+The last two need better tests, which are the next work on the bench.
