@@ -25,8 +25,8 @@ the row says so and the run is still open.
      - Engine M6 straps continue through the band at their normal pitch. The
        band grows to about 79 um so the top still has one third of the M6
        tracks.
-     - floorplan check (free M6 tracks in the band, straps present); engine
-       ``ir`` in sign-off, first full pass
+     - floorplan check in CI (free M6 tracks in the band, 33.9% in run E2,
+       straps crossing it); engine ``ir`` in sign-off, first full pass
    * - R2
      - An approved list built from cell names kept three-high series stacks
        (O2A1O1Ixp5, A2O1A1O1Ixp25, AO211x2, OA31x2), and a report using the
@@ -51,7 +51,8 @@ the row says so and the run is still open.
      - serious
      - The new codeword restarts the same engine's load and reuses its queue
        entry.
-     - bench run ``test=truncated``
+     - bench run ``test=workload`` (a start cuts a codeword with every other
+       engine busy, and the next codeword takes its engine and place)
    * - R5
      - The top left reset before the engines, whose reset is pipelined, so a
        start in the first cycle after reset went to an engine still in reset
@@ -60,7 +61,8 @@ the row says so and the run is still open.
      - serious
      - Engines report free only out of reset. The top takes its reset through
        the same depth, and the synchronizer stretches any pulse to that depth.
-     - bench run ``test=core_reset``
+     - bench run ``test=core_reset`` (reset with a frame part way out, one
+       engine decoding and one loading; a start sampled at edge 8)
    * - R6
      - A core reset just after the core raised the acknowledge still completed
        the access on ``reg_clk``. The write was lost to the reset and a read
@@ -69,7 +71,8 @@ the row says so and the run is still open.
      - A ``reg_clk`` copy of the core reset holds ``reg_ack`` low and the
        acknowledge synchronizer clear. The request stays pending and is served
        after the reset.
-     - bench run ``test=core_reset``
+     - bench run ``test=core_reset`` (a read and a write pending across the
+       reset)
    * - R7
      - At R = 12 the check-message store needs 96 passes x 25 words = 2,400
        words, 300 in each bank of 256.
@@ -84,8 +87,8 @@ the row says so and the run is still open.
      - serious
      - Macro clock pins hang on a tree branch about 35 ps ahead of their
        driving flops. Hold buffers are counted at the first tree run.
-     - engine clock-tree run, first full pass (hold-buffer count and FF hold
-       slack at the macro pins)
+     - engine clock-tree run E3: no hold buffer at a macro input, worst FF
+       hold slack there +5.6 ps
    * - R9
      - With ``clk`` on the west edge the east outputs seemed about 50 ps late
        against the clock edge at the pin.
@@ -130,7 +133,8 @@ the row says so and the run is still open.
      - minor
      - The top samples the table and limit in the start cycle and sends them
        with the first dispatch word.
-     - bench run ``test=table``
+     - bench run ``test=registers`` (table and limit rewritten in the middle
+       of loads, frames checked bit for bit)
    * - R15
      - The 58-cycle pass holds 9 stages, not 7, and the last two ring entries
        of a pass are needed before a registered two-port read can return them.

@@ -84,12 +84,19 @@ i below the limit. A word that first satisfies the rule in its last allowed
 iteration is reported as not converged and relies on the CRC.
 
 The default correction table is 3, 2, 2, 2, 1, 1, 1, 1 for entries 0 to 7
-(register value 0x249493), close to ln(1 + exp(-x/4)) in quarter steps.
+(register value 0x249493), close to ln(1 + exp(-x/4)) in quarter steps. It
+assumes an LLR step of about a quarter of a natural unit. A detector that
+scales its LLRs otherwise should load a table scaled to match, or zeros for
+plain min-sum.
 
 Schedule
 --------
 
-Each engine has R row units, R = 16 (12 is the accepted alternative). R must
+Each engine has R row units, R = 16 (12 is the accepted alternative). The
+first synthesis gave 30,816 cells at R = 16 and 28,882 at R = 12. We keep
+R = 16, because R = 12 cuts the iteration limit to 11 and spends most of its
+saving on the packed check-message store. Both sizes build from the same RTL
+(``ROW_UNITS`` in ``ldpc_pkg``). R must
 divide 96, so D = 96/R is 6 (or 8). Value i = Dq + r of a block column is
 held in group word r (0 to D-1) at lane q (0 to R-1). A pass processes row
 group g of one layer, rows Dq + g for q = 0 to R-1, row unit q taking row
@@ -204,9 +211,13 @@ holds about 22,000 cells besides its 16 macros.
   ``regfile_64x64`` around ``fakeregfile_64x64``. The SRAM has no write mask,
   so every write is a whole word. Its output is registered before any logic.
 
-The engine reports itself free only when it is out of reset and idle. It
-samples the correction table and the iteration limit with the first dispatch
-word of a codeword.
+The engine reports itself free only when it is out of reset and idle, from
+the third edge after its own ``rst_n`` is sampled high. It samples the
+correction table and the iteration limit with the first dispatch word of a
+codeword. The top reaches ``sts_free`` through link flops, so its dispatcher
+takes every engine as free for the first four cycles after the core leaves
+reset. That is exact, because every engine leaves reset on the same edge
+idle.
 
 .. list-table:: Engine ports (R = 16)
    :header-rows: 1
@@ -407,7 +418,11 @@ on M5 and M6.
    * - block die, 4 engine columns and channels by 2 rows and the channel
      - about 866 x 430 um
 
-The outline is fixed at RTL freeze from the measured cell area.
+The outline is fixed at RTL freeze from the measured cell area. The trial
+netlist gave an engine of 209.95 x 198.72 um (53.5% utilization with 4,173
+um2 of placed cells) with an 82.1 um band, which leaves 1,054 of its 3,105 M6
+tracks (33.9%) free, and a die of 877.8 x 438.5 um with 10.4 um channels
+between engine columns and a 32.4 um central channel.
 
 Power
 -----
