@@ -66,7 +66,7 @@ def test_code_tables():
 def test_vectors():
     lines = (CASES / "index.txt").read_text().splitlines()
     cases = [line.split() for line in lines if not line.startswith("//")]
-    assert len(cases) == 20
+    assert len(cases) == 28
     for name, llr_file, expect_file, limit, table, iterations, converged, crc_pass in cases:
         decoded = model.decode(model.read_llr_file(CASES / llr_file), int(limit), int(table, 16))
         expected = [line for line in (CASES / expect_file).read_text().splitlines() if not line.startswith("//")]

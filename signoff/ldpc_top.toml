@@ -99,3 +99,5 @@ reason = "scan chains are stitched after placement"
 [power]
 mode = "func"
 workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"

@@ -8,6 +8,7 @@ module ldpc_tb;
   localparam int PAIRS = CODE_LLRS / 2;
   localparam int FRAME_WORDS = DATA_WORDS + 1;
   localparam logic [63:0] ABORT_WORD = 64'h40;
+  localparam logic [23:0] LARGE_TABLE = 24'h2526E5;  // entries 5,4,3,3,2,2,1,1
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_ITER_LIMIT = 16'h0004;
@@ -325,6 +326,14 @@ module ldpc_tb;
   realtime     steady_from = 0;
   realtime     steady_to = 0;
   int          last_start_edge = 0;
+  logic [ENGINES-1:0] early_stop_engines = '0;   // engines that delivered a codeword stopped early
+  logic [ENGINES-1:0] large_table_engines = '0;  // engines that delivered one under a table entry of 4 or more
+
+  function automatic logic large_entry(logic [23:0] table_value);
+    for (int i = 0; i < 8; i++)
+      if (table_value[3*i + 2]) return 1'b1;
+    return 1'b0;
+  endfunction
 
   function automatic logic [31:0] crc_byte(logic [31:0] value, logic [7:0] data);
     value ^= {24'd0, data};
@@ -379,6 +388,8 @@ module ldpc_tb;
       expected_crc_failed += {31'd0, !expected[5]};
       expected_not_converged += {31'd0, !expected[4]};
       expected_iterations += {28'd0, expected[3:0]};
+      if (case_converged[int'(frame.case_id)]) early_stop_engines[frame.engine] = 1'b1;
+      if (large_entry(case_table[int'(frame.case_id)])) large_table_engines[frame.engine] = 1'b1;
       delivered_frames++;
       if (int'(frame.sequence_number) < measured_codewords) begin
         if (last_status_cycle >= 0 && cycle - last_status_cycle > largest_interval)
@@ -722,25 +733,32 @@ module ldpc_tb;
   endtask
 
   // WORKLOAD
-  // Hard codewords back to back every 4,800 cycles at the full limit. The interval figure is
+  // Hard codewords back to back every 4,800 cycles at the full limit. Nine of them are the
+  // fewest that make an engine take a second codeword at that rate. The interval figure is
   // the largest gap between consecutive status-word transfers of these codewords, counted
   // from the first one. While the last of them decode, one more is cut short with every
   // other engine busy, and the codeword that cuts it must take over its engine and place.
   task automatic run_workload();
     int cut;
-    measured_codewords = 12;
+    measured_codewords = 9;
     void'($value$plusargs("codewords=%d", measured_codewords));
-    watchdog_cycles = longint'(measured_codewords) * PAIRS + 50000;
+    watchdog_cycles = longint'(measured_codewords + ENGINES + 2) * PAIRS + 50000;
     post_fill(20);
     for (int n = 0; n < measured_codewords; n++) post_codeword(hard_case(n + n / ENGINES));
 
     cut = 1000 + random_below(2500);
     post_codeword(hard_case(measured_codewords), cut);
     post_codeword(find_case("easy_0"));
-    post_codeword(find_case("easy_1"));
     wait (codewords_started == measured_codewords + 2);
     if (expected_truncated != 1 || engine_busy != '1)
       fail("bench: the truncating start did not find every engine busy");
+
+    // Oversized correction table
+    // The engines free up in turn behind the hard codewords, so eight short codewords under
+    // the table go to eight different engines. Each stops early at the full limit and needs
+    // one or two iterations more than under the default table.
+    reg_write_check(ADDR_CORR_TABLE, {8'd0, LARGE_TABLE});
+    for (int n = 0; n < ENGINES; n++) post_codeword(find_case($sformatf("large_%0d", n)));
 
     wait (measured_delivered == measured_codewords || cycle >= watchdog_cycles - 1000);
     $display("FIGURE codeword_interval_cycles %0d", largest_interval);
@@ -749,6 +767,13 @@ module ldpc_tb;
     $display("FIGURE steady_to_ns %0d", longint'(steady_to));
     if (largest_interval > longint'(PAIRS)) fail($sformatf("codeword interval of %0d cycles", largest_interval));
     if (measured_delivered != measured_codewords) fail("codewords lost in the sustained workload");
+
+    detector_wait();
+    wait_frames(30000);
+    if (early_stop_engines != '1)
+      fail($sformatf("bench: engines %b never delivered a codeword that stopped early", ~early_stop_engines));
+    if (large_table_engines != '1)
+      fail($sformatf("bench: engines %b never decoded under the oversized table", ~large_table_engines));
   endtask
 
   // REGISTERS AND OVERRUN
