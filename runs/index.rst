@@ -90,7 +90,7 @@ views, so every slack involving a macro is an estimate.
      -
      -
      -
-   * - M1
+   * - M1, M2
      - top
      - mutants on RTL (signoff)
      -
@@ -217,8 +217,55 @@ passed the control draw. The survivors:
   change the captured fields while the requester follows the four-phase rule.
 - ``rtl/reg_file.sv``: bit 29 of a 32-bit counter, out of reach of a short
   run.
-- ``rtl/layer_sequencer.sv`` (engine 4) and ``rtl/boxplus.sv`` (engine 5):
-  the bench never gave those engines an early-stopping codeword or a
-  correction entry of 4 or more.
+- ``rtl/layer_sequencer.sv`` (engine 4): ``read_active`` forced in the gap
+  logic, which M2 shows cannot reach an output.
+- ``rtl/boxplus.sv`` (engine 5): a table bit stuck at 0, because no run gave
+  engine 5 a correction entry of 4 or more.
 
-The last two need better tests, which are the next work on the bench.
+The last one needed a better test. Survivor 102 of the control draw
+(``iteration_odd`` set every cycle in engine 3) needed one too, since engine 3
+never decoded a codeword that stopped early.
+
+M2: mutants after the bench change
+----------------------------------
+
+Eight model cases now decode under the table 5, 4, 3, 3, 2, 2, 1, 1 in 4 or
+5 iterations where the default table takes 3, and the workload run sends one
+to every engine, checked bit for bit. The run fails if an engine never
+delivered an early stop or a decode with a table entry of 4 or more. To stay
+under 40 s the workload measures 9 hard codewords instead of 12, the fewest
+at which an engine takes its second codeword at 4,800 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - M1
+     - M2
+     - bar
+   * - all modules
+     - 25 of 30
+     - 26 of 30
+     - 85%
+   * - control logic
+     - passed
+     - 20 of 20
+     - 70%
+   * - bench time, four runs
+     - 31.4 s
+     - 29.4 s
+     - 40 s
+
+The survivors now are the two equivalent changes above, bit 16 of the
+NOT_CONVERGED counter (the high half adds only on a carry, so it needs 65,536
+frames), and ``read_active`` forced in the sequencer's gap logic. That last
+one only changes ``read_group`` while reads are stopped, outside the layer
+gap, with the circulant count at 24. Every stop falls in the gap after layer
+11, and the next decode clears ``read_group``, so no output can show it. The
+draw passes by one mutant, so another seed may fall below the bar.
+
+Coverage on the same bench is 99.3% of lines (804 of 810) and 98.4% of
+branches (314 of 319). The points not reached are posterior saturation at
+±127, a boxplus result above 31 (it needs a table whose entry 7 exceeds its
+low entries), the test-mode bypass of the reset synchronizer and the counter
+carry above.

@@ -23,6 +23,8 @@ through its clock tree. Routing, GDS and the full sign-off run are open.
 | hold at FF, engine | no violation | +4.7 ps after the tree, +5.6 ps at the macro inputs | E3 |
 | sustained throughput | one codeword per 4,800 cycles | 4,800 cycles, 0 codewords lost | B1 |
 | bit-true decoding | model equals RTL | every frame of every bench run equal | B1 |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 | M2 |
+| coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | M2 |
 | unapproved cells | 0 at each level | 0 (engine after the tree, top placed) | E3, T1 |
 | SLVT share | at most 32% of instances per level | engine 14.1% after the tree, top 0.8% placed | E3, T1 |
 | engine utilization | 53% | 53.5% | E2 |
