@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 """Hold a placed level to its floorplan targets, from the facts that floorplan_facts.tcl writes."""
 import json
+import pathlib
 import sys
 
 LAYER_LEVEL = {f"M{index}": index for index in range(1, 10)}
 UTIL_TOLERANCE = 0.03            # placed utilisation may sit this far from the target
 MIN_LOGIC_COLUMN = 5.0           # free width in front of a macro pin edge
+SCAN_CHAINS = {"ldpc_engine": 2, "ldpc_top": 10}
 
 
 class Checker:
@@ -125,10 +127,36 @@ def check_top(facts, check):
     check.expect(facts["supply_top_level"] == LAYER_LEVEL["M9"], f"top supply ends on M{facts['supply_top_level']}")
 
 
+def check_scan(facts, report, check):
+    """Chains from the stitch report: their number, balance and ends."""
+    if not report.exists():
+        check.expect(False, f"no scan chain report at {report}")
+        return
+    chains = {}
+    for line in report.read_text().splitlines():
+        chain, polarity, name = line.split()
+        if polarity not in ("true", "inverted"):
+            check.expect(False, f"chain {chain}: unknown polarity {polarity}")
+        chains.setdefault(int(chain), []).append(name)
+    lengths = [len(flops) for flops in chains.values()]
+    check.expect(len(chains) <= SCAN_CHAINS[facts["level"]] and chains,
+                 f"{len(chains)} scan chains of at most {SCAN_CHAINS[facts['level']]}, {sum(lengths)} flops")
+    names = [name for flops in chains.values() for name in flops]
+    check.expect(len(names) == len(set(names)), "no flop on two chains")
+    if facts["level"] == "ldpc_engine":
+        check.expect(max(lengths) - min(lengths) <= 1, f"engine chains balanced, lengths {sorted(lengths)}")
+
+    # A chain must not end on the first stage of a synchronizer, whose output feeds only its second stage.
+    ends = [flops[-1] for flops in chains.values()]
+    check.expect(not any("first_stage" in end for end in ends), "no chain ends on a synchronizer's first stage")
+
+
 def main():
-    facts = json.load(open(sys.argv[1]))
+    facts_path = pathlib.Path(sys.argv[1])
+    facts = json.load(open(facts_path))
     check = Checker()
     (check_top if facts["level"] == "ldpc_top" else check_engine)(facts, check)
+    check_scan(facts, facts_path.parent / "scan_chains.txt", check)
     print(f"{facts['level']}: {check.failures} floorplan failures in {facts['odb']}")
     return 1 if check.failures else 0
 

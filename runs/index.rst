@@ -50,6 +50,16 @@ views, so every slack involving a macro is an estimate.
      -
      - 4,173
      - 41,585 (6,956 taps)
+   * - E5
+     - engine
+     - placement, after the SDC change
+     - -6.7
+     - -31.8
+     - not timed
+     -
+     -
+     - 4,132
+     - 41,418
    * - E3
      - engine
      - clock tree and repair
@@ -148,6 +158,44 @@ TNS came from ``scan_en`` with half the period as input delay, fanning out to
 4,300 scan-enable pins. No signed-off mode times those paths, so the engine
 SDC now gives ``scan_en`` and ``test_mode`` no budget, like the top's. The
 band leaves 1,054 of 3,105 M6 tracks free (33.9%).
+
+E5: engine placement in a clean checkout
+----------------------------------------
+
+The CI target run on a fresh clone placed the engine again with the engine
+SDC that gives ``scan_en`` and ``test_mode`` no budget.
+
+::
+
+    wns max -6.72
+    tns max -31.82
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - E2
+     - E5
+   * - WNS at SS (ps)
+     - -38.9
+     - -6.7
+   * - TNS at SS (ps)
+     - -6,963
+     - -31.8
+   * - placed cells
+     - 41,585
+     - 41,418
+   * - SLVT share
+     - 12.0%
+     - 9.9%
+
+With the scan-enable paths gone, repair spends its effort on the datapath,
+and the message-select path that led E2 no longer fails by more than a few
+picoseconds. E3 was built from E2's database, so the tree run has not yet
+seen the new SDC. The same CI run passed the placement, macro, grid and
+floorplan checks and the early sign-off runs (``sdc``, ``constrained``,
+``exceptions`` and taps) at both levels, with the top's early run reading the
+placed engine's SS view for every corner.
 
 E3: engine clock tree
 ---------------------

@@ -18,7 +18,7 @@ through its clock tree. Routing, GDS and the full sign-off run are open.
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
-| core clock, engine | 943 ps at SS, 28 ps uncertainty, 5% OCV | WNS -38.9 ps placed; +1.0 ps after the tree | E2, E3 |
+| core clock, engine | 943 ps at SS, 28 ps uncertainty, 5% OCV | WNS -6.7 ps placed; +1.0 ps after the tree (from E2) | E5, E3 |
 | core clock, top | 943 ps at SS | WNS -102.9 ps placed (top paths alone) | T1 |
 | hold at FF, engine | no violation | +4.7 ps after the tree, +5.6 ps at the macro inputs | E3 |
 | sustained throughput | one codeword per 4,800 cycles | 4,800 cycles, 0 codewords lost | B1 |
@@ -26,7 +26,7 @@ through its clock tree. Routing, GDS and the full sign-off run are open.
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 | M2 |
 | coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | M2 |
 | unapproved cells | 0 at each level | 0 (engine after the tree, top placed) | E3, T1 |
-| SLVT share | at most 32% of instances per level | engine 14.1% after the tree, top 0.8% placed | E3, T1 |
+| SLVT share | at most 32% of instances per level | engine 9.9% placed, 14.1% after the tree; top 0.8% placed | E5, E3, T1 |
 | engine utilization | 53% | 53.5% | E2 |
 | plain channels | at most 12 um | 10.4 um between engine columns | T1 |
 | free M6 tracks in the engine band | one third | 33.9% (1,054 of 3,105) | E2 |
