@@ -47,7 +47,7 @@ endef
 
 .DELETE_ON_ERROR:
 
-.PHONY: all cells synth floorplan pdn gpl place abstract ci-place check-placed check-floorplan pictures clean FORCE
+.PHONY: all cells synth floorplan pdn gpl place abstract ci-place check-placed check-floorplan scan-shift four-state pictures clean FORCE
 all: place
 
 # CELL LISTS
@@ -122,6 +122,20 @@ check-floorplan:
 	$(OPENROAD) -no_init -threads $(NUM_THREADS) -exit flow/floorplan_facts.tcl > $(OUT)/logs/floorplan_facts.log 2>&1 \
 	  || (tail -20 $(OUT)/logs/floorplan_facts.log; exit 1)
 	$(PYTHON) flow/check_floorplan.py $(OUT)/reports/floorplan_facts.json
+
+# SCAN AND RESET SIMULATION
+# At the top, chains 0 to 7 run through the engines, which are simulated as
+# their reported chains. The engine's own run checks its netlist against them.
+SHIFT_NETLIST ?= $(OUT)/4_place.v
+SHIFT_CHAINS  ?= $(OUT)/reports/scan_chains.txt
+SHIFT_ENGINE  := $(if $(filter top,$(ROLE)),--engine-netlist $(ENGINE_OUT)/4_place.v --engine-chains $(ENGINE_OUT)/reports/scan_chains.txt)
+scan-shift:
+	$(PYTHON) flow/scan_shift.py --level $(LEVEL) --netlist $(SHIFT_NETLIST) --chains $(SHIFT_CHAINS) $(SHIFT_ENGINE) \
+	  --work build/scan_shift/$(LEVEL) --threads $(NUM_THREADS)
+
+TOP_NETLIST ?= build/flow/ldpc_top/4_place.v
+four-state:
+	$(PYTHON) flow/four_state.py --netlist $(TOP_NETLIST) --engine-netlist $(ENGINE_OUT)/4_place.v --work build/four_state
 
 # PICTURES
 pictures: $(OUT)/4_2_place.odb

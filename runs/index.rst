@@ -110,6 +110,16 @@ views, so every slack involving a macro is an estimate.
      -
      -
      -
+   * - D1
+     - both
+     - scan shift and reset simulation on the placed netlists
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 S1: row units per engine
 ------------------------
@@ -317,3 +327,88 @@ branches (314 of 319). The points not reached are posterior saturation at
 ±127, a boxplus result above 31 (it needs a table whose entry 7 exceeds its
 low entries), the test-mode bypass of the reset synchronizer and the counter
 carry above.
+
+D1: scan shift and reset simulation
+-----------------------------------
+
+Both checks ran on the placed netlists (``4_place.v``) of both levels and on
+the chain reports that ``flow/scan.tcl`` wrote with them. ``make scan-shift`` builds a level in
+Verilator, with cell models that Yosys reads from the TT Liberty files and the
+clock gate model from ``tb/models/``. It holds ``scan_en`` and ``test_mode`` at
+1 and shifts an alternating pattern as long as the longest chain, a marker and
+128 random bits through every chain. A chain passes when every bit comes out
+after as many cycles as the report lists flops, with the inversion that the
+report and the chain's ``scan_out`` driver give. At the top, chain n must also
+pass through engine n, its chain 0 and then its chain 1, as the interface
+note's test port section says. The engines are simulated there as registers of the reported
+length, since the engine's own run holds its placed netlist to that report.
+
+``make four-state`` runs the placed top with eight copies of the placed engine
+in Icarus, on the kit's Verilog models (the RVT models under the LVT and SLVT
+names as well, timing checks left out, 10 ps on every flop output). Only the
+pins are driven: both resets are held low for 64 core cycles and released,
+every other input is 0, and the run goes on for 300 cycles. ``out_valid``,
+``out_last`` and ``reg_ack`` are sampled on the falling edge of their own
+clock from cycle 32 of the reset. We used the placed engines and not a
+behavioural view because Icarus cannot read the engine RTL, and the engines'
+status and return outputs reach the top's control logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - netlist
+     - result
+     - time
+   * - scan shift, engine
+     - placed engine
+     - pass, both chains 2,163 flops and not inverted at the pins
+     - 84 s
+   * - scan shift, engine
+     - placed engine, chain 0 bypassing one flop
+     - fail, chain 0 measured 2,162 flops and inverted
+     - 87 s
+   * - scan shift, top
+     - placed top
+     - fail, chains 0 to 7 measured 456 flops where 4,782 are expected, while
+       chains 8 (454) and 9 (83) pass
+     - 43 s
+   * - scan shift, top
+     - placed top, chain 0 joined through engine 0 by hand
+     - chain 0 passes at 4,782 flops
+     - 50 s
+   * - four-state, top
+     - placed top with eight placed engines
+     - pass, 332 ``clk`` and 78 ``reg_clk`` samples without X or Z
+     - 112 s
+   * - four-state, top
+     - placed top, ``out_valid`` flop's D tied to its own QN
+     - fail, ``out_valid`` and ``out_last`` X in every sample
+     - 86 s
+
+The top's chains 0 to 7 do not reach the engines. The top RTL ties every
+engine's ``scan_in`` to 0 and leaves its ``scan_out`` unread, and
+``flow/scan.tcl`` stitches only the top's own flops. The 34,608 engine flops
+therefore cannot be shifted from the pins. The top's own part of each chain
+is intact (456 flops). The fix belongs in the top's stitching: chain n
+should end on engine n's ``scan_in[0]``, the engine's ``scan_out[0]`` should
+feed its ``scan_in[1]``, and ``scan_out[n]`` should be driven from its
+``scan_out[1]``. A copy of the netlist edited this way for chain 0 passed, as
+the table shows. Until the top is stitched again,
+``make scan-shift LEVEL=ldpc_top`` fails.
+
+::
+
+    chain  flops inverts measured inverts  result
+        0   4782      no      456      no  FAIL, length, through \g_engine[0].u_engine
+        8    454      no      454      no  pass
+        9     83      no       83      no  pass
+
+In the four-state run ``out_valid`` rises about eight cycles after the reset
+is released, with ``out_last`` at 1, and both stay there. This is the abort
+word that the collector sends after every core reset, held because
+``out_ready`` is 0.
+
+Not checked: the capture mode and the reset synchronizer bypass, the netlists
+after the clock tree, and timing of any kind, since both simulations have no
+delays.

@@ -86,6 +86,8 @@ Other targets:
 | `make abstract` | the placed engine's LEF and SS timing view for the top |
 | `make tree cts grt route final gds views` | the engine's back end (routing is open) |
 | `make pictures` | layout pictures in doc/pictures/ |
+| `make scan-shift` | shifts a pattern through every scan chain of the placed netlist in Verilator and compares each chain with build/flow/LEVEL/reports/scan_chains.txt |
+| `make four-state` | runs the placed top through reset in Icarus, with the placed engines, and fails if `out_valid`, `out_last` or `reg_ack` is X or Z |
 | `python3 model/make_vectors.py` | regenerates tests/cases/ |
 
 `build/` holds every output and is not committed.
