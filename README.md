@@ -21,6 +21,7 @@ through its clock tree. Routing, GDS and the full sign-off run are open.
 | core clock, engine | 943 ps at SS, 28 ps uncertainty, 5% OCV | WNS -6.7 ps placed; +1.0 ps after the tree (from E2) | E5, E3 |
 | core clock, top | 943 ps at SS | WNS -102.9 ps placed (top paths alone) | T1 |
 | hold at FF, engine | no violation | +4.7 ps after the tree, +5.6 ps at the macro inputs | E3 |
+| port budgets and clocks | LLR in 425 ps, buffer manager 470 ps, register port 1.6 ns at 250 MHz, shift 100 MHz | written in the SDC; the early sign-off checks of constraints pass at both levels | E5 |
 | sustained throughput | one codeword per 4,800 cycles | 4,800 cycles, 0 codewords lost | B1 |
 | bit-true decoding | model equals RTL | every frame of every bench run equal | B1 |
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 | M2 |
@@ -33,6 +34,8 @@ through its clock tree. Routing, GDS and the full sign-off run are open.
 | engine cells | about 22,000 | 30,818 synthesized (44,000 locked bound) | S1 |
 | top cells | about 12,000 | 12,985 synthesized | T1 |
 | static IR drop | 2.5% per rail (1.5% top, 1.0% engine) | not run | |
+| scan chains | every flop on a chain, chains by clock | engine: 2 chains of 2,163, shifted clean; top: engine chains not joined yet | D1 |
+| no unknown control output after reset | four-state simulation | out_valid, out_last, reg_ack known | D1 |
 | routing, DRC, LVS | clean | engine global route overflows (15,763) | E4 |
 
 The runs are listed in [runs/index.rst](runs/index.rst). Open items stand in
