@@ -80,6 +80,16 @@ views, so every slack involving a macro is an estimate.
      -
      -
      -
+   * - E6
+     - engine
+     - global route, blockages under the band (trial)
+     - +0.8 after the tree
+     - 0
+     - +4.5
+     - 2,620
+     -
+     - 4,309
+     - 37,263 (no taps)
    * - T1
      - top
      - placement
@@ -247,6 +257,31 @@ band. The run was stopped at iteration 14. The next run keeps standard cells
 out of the band in the inner logic columns, so every crossing happens on M6
 below the band or in the channel between the SRAM rows. Detailed routing waits
 for a global route without overflow.
+
+E6 and E7: blockages under the band (trial, not yet committed)
+--------------------------------------------------------------
+
+A trial on a copy of the flow put hard placement blockages over the band in
+the two inner logic columns (x from 49.98 to 87.70 um and from 121.26 to
+158.98 um, y from 116.64 um up), removed the rows under them before the taps
+were placed, and let the detailed placer reach 82 um so that cells left in
+the blockages by global placement could be legalized. Placement then met
++1.7 ps at SS and the tree +0.8 ps, with FF hold +4.5 ps at the macro pins
+and 273 hold buffers.
+
+::
+
+    Total     3269433   761491   23.29%   5 / 3 / 2620
+
+A five-round global route fell from 15,763 to 2,620 overflow (M2 2,193, M4
+365). About 140 nets carry nearly all of it: write-data and address bits
+shared by the two upper SRAMs of a pair, whose pins sit on the pair's two
+outer faces inside the band, where nothing can cross the pair. A buffer on
+each face would keep each branch in its own column, but buffers added at the
+floorplan were removed by timing-driven global placement (E7), and marking
+them do-not-touch stopped it with RSZ-3006. The split therefore has to be made
+after global placement. Neither trial is in the committed flow yet, and no
+detailed route has been run.
 
 T1: top placement
 -----------------

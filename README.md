@@ -36,7 +36,7 @@ through its clock tree. Routing, GDS and the full sign-off run are open.
 | static IR drop | 2.5% per rail (1.5% top, 1.0% engine) | not run | |
 | scan chains | every flop on a chain, chains by clock | engine: 2 chains of 2,163, shifted clean; top: engine chains not joined yet | D1 |
 | no unknown control output after reset | four-state simulation | out_valid, out_last, reg_ack known | D1 |
-| routing, DRC, LVS | clean | engine global route overflows (15,763) | E4 |
+| routing, DRC, LVS | clean | engine global route overflows: 15,763, and 2,620 in a trial with the band kept free of cells | E4, E6 |
 
 The runs are listed in [runs/index.rst](runs/index.rst). Open items stand in
 [signoff/pending](signoff/pending).
