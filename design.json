@@ -66,7 +66,10 @@
       "+test=workload",
       "+test=registers",
       "+test=backpressure",
-      "+test=core_reset"
+      "+test=core_reset",
+      "+test=output_stall +stall=38000",
+      "+test=sequence",
+      "+test=register_reset"
     ],
     "timescale": "1ns/1ps"
   },

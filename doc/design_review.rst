@@ -143,3 +143,55 @@ the row says so and the run is still open.
        pipeline registers.
      - model against RTL on every bench run; sequencer assertion on the pass
        length
+
+Second review
+-------------
+
+A second reading of the plan against the requirements raised three more
+cases. Each now has a bench run that failed on the design before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R16
+     - At 15 iterations an engine finishes decoding 600 cycles before its
+       next start. A buffer manager that holds ``out_ready`` low for 1,000
+       cycles there keeps the decisions in the posterior store past that
+       start, and the start is dropped although the port needs only 133
+       words in 4,800 cycles.
+     - serious
+     - The engine copies its decisions into spare posterior words in 181
+       cycles, reports itself free and sends the saved frame while it loads
+       and decodes the next codeword. The top takes two codewords per
+       engine with a 16-entry queue. One stall of up to 38,000 cycles loses
+       nothing.
+     - bench run ``test=output_stall`` with a 38,000-cycle stall
+   * - R17
+     - If the sequence number counted delivered frames, a dropped or
+       truncated codeword would shift every later number and a sector
+       would be assembled from the wrong codewords with every CRC correct.
+     - serious
+     - Already held: the number is the count of starts since the core reset,
+       kept in the dispatch queue and overwritten by a truncating start.
+       The interface note now says that delivered numbers skip exactly the
+       codewords not delivered.
+     - bench run ``test=sequence`` (a truncation and a drop, numbers
+       0, 1, 3 to 16, 18)
+   * - R18
+     - A core reset while ``reg_req`` was still high after ``reg_ack``
+       dropped the acknowledge. The core then repeated the write over the
+       reset value, and its late acknowledge ended the next read with old
+       data.
+     - serious
+     - ``reg_ack`` and ``reg_rdata`` hold until ``reg_req`` falls, also
+       across a core reset, and the request level sent to the core falls as
+       the acknowledge arrives, so the core never sees an acknowledged
+       access again.
+     - bench run ``test=register_reset``
+

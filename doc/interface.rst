@@ -138,7 +138,9 @@ codeword. ``llr_start`` is ignored without ``llr_valid``. Cycles with
 back-pressure.
 
 Every start is counted and gets the next sequence number (the count of starts
-since the core reset, modulo 65,536, beginning at 0). At a start:
+since the core reset, modulo 65,536, beginning at 0). Dropped and truncated
+codewords use up their numbers, so the sequence numbers at the output skip
+exactly the codewords that are not delivered. At a start:
 
 - If the previous codeword is still incomplete (fewer than 9,600 LLRs), it is
   truncated and counted as such. The new codeword restarts the load of the
@@ -152,10 +154,21 @@ since the core reset, modulo 65,536, beginning at 0). At a start:
   ignored.
 
 LLRs after the 9,600th and before the next start, and valid cycles before the
-first start after a core reset, are ignored. At the full iteration limit the
-block sustains one codeword every 4,800 cycles indefinitely with nothing
-dropped, provided ``out_ready`` keeps up (one word a cycle for at least 133 of
-every 4,800 cycles).
+first start after a core reset, are ignored.
+
+An engine is free when it has saved the frame of its last codeword for output
+and holds no other codeword, even if that frame has not yet been sent. An
+engine can therefore hold two codewords: one saved frame waiting for the
+output and one codeword loading or decoding. It is busy from the start that
+chooses it until that codeword has been decoded and saved, and a decode that
+ends while the earlier frame is still unsent keeps it busy until that frame
+has left.
+
+At the full iteration limit the block sustains one codeword every 4,800 cycles
+indefinitely with nothing dropped, provided ``out_ready`` keeps up (one word a
+cycle for at least 133 of every 4,800 cycles). In that traffic one stall of
+``out_ready`` lasting up to 38,000 consecutive cycles, with ``out_ready`` at 1
+otherwise, loses no codeword.
 
 Buffer-manager output
 ---------------------
@@ -214,9 +227,9 @@ first word offered is the abort word, 0x0000_0000_0000_0040 with ``out_last``
 at 1. It closes a frame that the reset may have cut. A buffer manager with no
 frame open discards it.
 
-Output back-pressure never loses data. With ``out_ready`` held low the engines
-keep their results and stop, and later starts are dropped once no engine is
-free.
+Output back-pressure never loses data. With ``out_ready`` held low each engine
+saves one frame, decodes one more codeword and then stops with it. Later
+starts are dropped once no engine is free.
 
 Register port
 -------------
@@ -230,13 +243,15 @@ The port uses a four-phase handshake on ``reg_clk``:
    After a read, ``reg_rdata`` is valid from the first cycle in which
    ``reg_ack`` is 1 until ``reg_ack`` falls.
 3. The requester lowers ``reg_req``.
-4. The block lowers ``reg_ack``. The next request may be raised once
-   ``reg_ack`` is seen at 0.
+4. The block lowers ``reg_ack`` at the first rising ``reg_clk`` edge at which
+   ``reg_req`` is 0. The next request may be raised once ``reg_ack`` is seen
+   at 0.
 
-An access takes about three ``reg_clk`` cycles and four ``clk`` cycles from
-``reg_req`` to ``reg_ack``. Addresses are byte addresses. Bits [1:0] of
-``reg_addr`` are ignored. A read of an unmapped address returns 0, and a
-write to it or to a read-only register has no effect.
+Once ``reg_ack`` is 1, it and ``reg_rdata`` hold until ``reg_req`` falls, also
+across a core reset. An access takes about three ``reg_clk`` cycles and four
+``clk`` cycles from ``reg_req`` to ``reg_ack``. Addresses are byte addresses.
+Bits [1:0] of ``reg_addr`` are ignored. A read of an unmapped address returns
+0, and a write to it or to a read-only register has no effect.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -265,7 +280,8 @@ write to it or to a read-only register has no effect.
      - ENGINE_STATE
      - RO
      - 0x0000_00FF
-     - [7:0] engine free, [15:8] engine holding a codeword
+     - [7:0] engine free for the next start, [15:8] engine holding at least
+       one codeword that has not been delivered
    * - 0x0010
      - STARTED
      - RO
@@ -328,8 +344,11 @@ Where requests meet
        after the transfer)
    * - ENGINE_STATE read during a dispatch
      - either the old or the new state, each bit exact for one core cycle
-   * - start while an engine unloads or waits in a layer gap
+   * - start while an engine decodes, waits in a layer gap or saves its frame
      - the engine is busy and is not chosen, the start goes to a free engine
+   * - start while an engine sends its saved frame and holds no other codeword
+     - the engine is free and can be chosen, and its two frames leave in start
+       order
    * - start while the previous codeword's last column is still being
        dispatched
      - the column completes to its own engine, the new codeword goes to the
@@ -339,7 +358,13 @@ Where requests meet
    * - start when every engine is busy
      - dropped and counted, its LLRs ignored
    * - output back-pressure while engines finish
-     - frames stay in start order, engines wait
+     - frames stay in start order, each engine saves one frame and decodes one
+       more codeword before it waits
+   * - core reset while ``reg_ack`` is 1
+     - ``reg_ack`` and ``reg_rdata`` hold until ``reg_req`` falls, and the
+       access is not performed again
+   * - core reset while a request waits for ``reg_ack``
+     - the access is performed after the reset, on the reset state
 
 Resets
 ------
@@ -355,11 +380,17 @@ first rising ``clk`` edge at which ``rst_n`` is sampled high as edge 1, the
 detector input is ignored up to edge 7 and accepted from edge 8 (an
 ``llr_start`` sampled at edge 8 starts a codeword). The output port offers the
 abort word from the cycle after the core leaves reset. Codewords in flight are
-lost. The register port's own side is not reset: ``reg_ack`` is held at 0
-while the core is in reset, and a request that is pending then, or raised
-then, is carried out once the core leaves reset. The access is then carried
-out on the reset state, so a write is not lost and a read returns the reset
-values.
+lost.
+
+The core reset does not reset the ``reg_clk`` side of the register port. If
+``reg_ack`` is already 1 when the core reset comes, ``reg_ack`` and
+``reg_rdata`` hold until ``reg_req`` falls, and the access is not performed
+again after the reset. Otherwise ``reg_ack`` stays 0 from the assertion of
+``rst_n`` up to the fourth rising ``reg_clk`` edge at which ``rst_n`` is
+sampled high. A request that is pending then, or raised then, is carried out
+after that edge on the reset state, so a write is not lost and a read returns
+the reset values. The core may also have performed such an access just before
+the reset, which the reset undoes.
 
 The register-side reset (``reg_rst_n`` at 0) resets only the ``reg_clk``
 flops of the register port. ``reg_ack`` is 0 and ``reg_req`` is ignored while

@@ -153,13 +153,50 @@ a layer.
      - 4,860
    * - 15 iterations
      - 32,940
-   * - unload of 132 data words and the status word
-     - at most 200
+   * - copy into the save area, stop decision to ``sts_free``
+     - 181
    * - margin
-     - 400
+     - 419
 
 At R = 12 a layer takes 8 x 25 + 33 = 233 cycles and an iteration 2,796, so
-the iteration limit is 11.
+the iteration limit is 11. The copy then takes 225 cycles.
+
+The frame of a codeword leaves from the save area while the engine already
+loads and decodes the next one, and it must have left before that decode ends
+and its own copy can start. Take a start every 4,800 cycles at 15 iterations,
+and out_ready low from the end of decoding of codeword n. Engine e holds the
+frame of n, takes codeword n + 8 at 38,400 and codeword n + 16 at 76,800, both
+counted from the start of n. Codeword n + 8 stops decoding at 76,200, and the
+engine then waits, so that only the read-back uses the posterior store.
+
+.. list-table:: Output stall limit (R = 16, 15 iterations)
+   :header-rows: 1
+
+   * - item
+     - cycles
+   * - next start of the engine, 2 x 38,400
+     - 76,800
+   * - end of decoding of codeword n, 4,860 + 32,940
+     - 37,800
+   * - rest of the frame after the stall, 125 words and the credit loop
+     - about 135
+   * - copy of codeword n + 8
+     - 181
+   * - ``sts_free`` through the link flops to the dispatcher
+     - about 4
+   * - longest stall counted from the end of decoding, 76,800 - 37,800 - 135 - 181 - 4
+     - about 38,680
+   * - first word of the frame offered at the port, after the end of decoding
+     - about 204
+   * - longest stall counted from the first word offered
+     - about 38,470
+
+We specify that one stall of up to 38,000 cycles, with out_ready high
+afterwards, loses no codeword. The later frames, which wait in other engines,
+leave at the rate of a decoding engine (below) and have 4,800 cycles more each.
+Fewer iterations only lengthen the limit. The top-level testbench holds
+out_ready low for 38,000 cycles from the end of the first decode and checks
+that no start is dropped.
 
 Memory map
 ----------
@@ -170,8 +207,32 @@ w of block column j is in bank (w + C[j]) mod 4 at address 2j + (w >= 4 ? 1 :
 the layer circulant orders so that no cycle reads and writes one bank, taking
 the pass overlap above into account. At R = 16 the data columns 2m and 2m + 1
 have offsets 2 apart, so each pair puts exactly 3 of its 12 words in every
-bank and unload reads four useful words a cycle: 3 cycles per pair of columns,
-132 cycles for the 88 data columns, 192 bits or three output words per pair.
+bank and the copy reads four useful words a cycle: 3 cycles per pair of
+columns, 132 cycles for the 88 data columns, 192 bits or three output words per
+pair.
+
+Save area: addresses 224 to 245 of every posterior bank, unused at both sizes.
+Pair word u of pair m is group word u of column 2m for u < D and group word
+u - D of column 2m + 1 otherwise. The signs of pair m are kept as two words at
+address 224 + floor(m/2), in the order in which the unload buffer collects
+them, not in the output bit order.
+
+.. list-table:: Save words of pair m
+   :header-rows: 1
+
+   * - word
+     - bank
+     - contents
+   * - lower
+     - m mod 2
+     - signs of pair words 0 to 7
+   * - upper
+     - 2 + m mod 2
+     - signs of pair words 8 to 2D - 1 (64 bits at R = 16, 96 at R = 12)
+
+The 88 words hold 8,448 decisions. At R = 16 bits 64 to 127 of an upper word
+are unused. The iterations and the converged flag of the saved frame are held
+in five flops of the sequencer.
 
 Check-message store: 8 banks of ``fakeram_256x128``. Pass p = 6 x layer + g
 (0 to 71) lives in bank p mod 8 at addresses 25 (p div 8) + k, one word of
@@ -202,11 +263,13 @@ holds about 22,000 cells besides its 16 macros.
   pipeline stages each.
 - ``layer_sequencer``. Pass and layer counters, the shift and bank tables, the
   parity and sign-change accumulation, the iteration count and the stop
-  decision, and the load and unload address generation.
+  decision, and the load, copy and save-area address generation.
 - Load writes the 80-bit dispatch words into the posterior store, each 5-bit
-  lane sign-extended to 8 bits. Unload reads the signs of the 88 data columns
-  four banks at a time and sends 132 words of 64 bits in natural bit order,
-  then the status word.
+  lane sign-extended to 8 bits. The copy reads the signs of the 88 data
+  columns four banks at a time into two unload buffers and writes each full
+  buffer into the save area. The return port reads the save area back into
+  the same buffers and sends 132 words of 64 bits in natural bit order, then
+  the status word.
 - Memories sit behind wrappers: ``sram_256x128`` around ``fakeram_256x128`` and
   ``regfile_64x64`` around ``fakeregfile_64x64``. The SRAM has no write mask,
   so every write is a whole word. Its output is registered before any logic.
@@ -281,24 +344,49 @@ idle.
    * - ``sts_free``
      - out
      - 1
-     - out of reset and idle
+     - out of reset, no codeword loading, decoding or waiting for the copy
    * - ``sts_done``
      - out
      - 1
-     - decoded, until the status word has been sent
+     - a saved frame is not yet sent
 
 Dispatch words come at most one a cycle, in the order column 0 group word 0,
 column 0 group word 1, and so on to column 99 group word 5 (600 words). Lane q
 of group word r of column j holds LLR 96j + 6q + r. A word with
 ``disp_first`` restarts the load from word 0, whether the engine was free or
-loading. After word 599 the engine decodes, then unloads.
+loading. After word 599 the engine decodes, then copies its decisions into the
+save area.
 
 The engine sends a return word only against a credit. Its credit count is 0
 after reset, each ``ret_credit`` pulse adds one and each word sent takes one.
 The top never has more than 8 credits outstanding at one engine. The frame is
 132 data words and then the engine status word with ``ret_last``: iterations
-used in [3:0], converged in [4], zeros above. The engine is free again in the
-cycle after its status word is sent.
+used in [3:0], converged in [4], zeros above. ``sts_free`` and ``sts_done``
+rise together in the cycle after a copy ends, and ``sts_done`` falls in the
+cycle after the status word is sent.
+
+When the decode stops, the engine saves its frame and reports itself free, so
+that the next codeword can load and decode while the frame waits for credits.
+
+- Copy. A pair of data columns is read in 3 cycles (4 at R = 12) into a free
+  unload buffer. A full buffer is written into its two save words in one
+  cycle in which no bank is read, and is then free again. A pair therefore
+  takes 4 cycles in steady state, and the copy takes 181 cycles from the stop
+  decision to ``sts_free`` (225 at R = 12).
+- Read-back. A save word is read in a cycle in which the registered lookup
+  stage of the sequencer holds no decode read and the registered write stage
+  writes another bank. The choice therefore never waits for the decode's bank
+  computation. The word passes the decode read mux, whose select comes from
+  its own flop, into groups 0 and 1 or the groups above of an unload buffer, and
+  leaves through the unchanged credit and output logic. The lower word of a
+  pair is read only when an unload buffer is free.
+- Rate. A frame leaves in 133 cycles, one word a cycle, while the engine is
+  idle, loading or waiting, because load writes take at most one bank a cycle.
+  While it decodes, only the 33 gap cycles of each 183-cycle layer can read,
+  and a frame takes about 700 cycles.
+- One saved frame. A decode that stops while the saved frame is unsent keeps
+  its posteriors and leaves the engine busy. Its copy starts in the cycle after
+  the status word is sent.
 
 Top
 ---
@@ -309,22 +397,30 @@ The top level ``ldpc_top`` holds about 12,000 cells and no SRAMs.
   96-value column buffer, and six packed words of 16 x 5 bits per column,
   sent on the dispatch bus while the next column fills.
 - ``dispatcher``. At a start it chooses the engine as the interface note
-  describes and records it in the dispatch-order queue (8 entries of engine
-  and sequence number). It samples ITER_LIMIT and CORR_TABLE in the start
-  cycle and sends them with word 0. An engine is free for dispatch when it
-  reports ``sts_free`` and the top holds no codeword for it.
-- ``collector``. Drains the engines in dispatch order. It grants credits only
-  to the engine at the head of the queue, into an 8-word return buffer,
-  computes the CRC-32C over the 132 data words (64 bits a cycle), builds the
-  status word and feeds an output skid buffer whose registers drive the east
-  pins. After a core reset it first offers the abort word.
-- ``reg_bridge``. Input registers on the ``reg_clk`` side, the request
+  describes and records it in the dispatch-order queue (16 entries of engine
+  and sequence number). The sequence number is the low half of STARTED before
+  the start counts, so dropped and truncated codewords use up numbers, and a
+  truncating start overwrites the number in the entry it takes over. It
+  samples ITER_LIMIT and CORR_TABLE in the start cycle and sends them with
+  word 0. An engine is free for dispatch when it reports ``sts_free``, is not
+  claimed and has fewer than two codewords in the queue.
+- ``collector``. Drains the engines in dispatch order, so two consecutive
+  frames can come from one engine. It grants credits only to the engine at
+  the head of the queue, into an 8-word return buffer, computes the CRC-32C
+  over the 132 data words (64 bits a cycle), builds the status word and feeds
+  an output skid buffer whose registers drive the east pins. After a core
+  reset it first offers the abort word.
+- ``reg_bridge``. Input registers on the ``reg_clk`` side, the request level
   synchronized into ``clk`` by ``sync_2ff``, address, data and direction taken
   as qualified data, the access performed in one core cycle, the acknowledge
-  synchronized back, and read data captured into ``reg_clk`` flops when the
-  synchronized acknowledge rises, one cycle before ``reg_ack``. A ``reg_clk``
-  copy of the core reset holds ``reg_ack`` low and clears the acknowledge
-  synchronizer while the core is in reset.
+  synchronized back, and read data captured into ``reg_clk`` flops on the edge
+  at which ``reg_ack`` rises. The request level rises only while the
+  synchronized acknowledge is low and falls as ``reg_ack`` rises, so a late
+  acknowledge never answers the next request. ``reg_ack`` then holds until
+  ``reg_req`` falls, and only the register-side reset clears it. A ``reg_clk``
+  copy of the core reset holds the request level low and keeps ``reg_ack``
+  from rising while the core is in reset, so the core never sees again an
+  access that has been acknowledged.
 - ``reg_file``. The two configuration registers and the counters, in the core
   domain.
 - ``reset_sync``, ``clock_gate`` and ``sync_2ff`` wrappers.
@@ -332,6 +428,19 @@ The top level ``ldpc_top`` holds about 12,000 cells and no SRAMs.
 The dispatch bus (data, first, per-engine valid and the configuration) and the
 eight return buses are pipelined in the channels between engine columns. No
 ready signal crosses the array combinationally: credits pace the returns.
+
+Dispatch rule. An engine keeps ``sts_free`` high until its first dispatch
+word arrives, about 50 cycles after the start, and the link adds two flops.
+The dispatcher therefore claims an engine at dispatch and clears the claim
+once it sees ``sts_free`` low, so one engine never takes two starts in that
+window. An engine holds at most one saved frame and one codeword loading or
+decoding, so two entries per engine give the 16 entries of the queue. The top
+may still hold a frame whose status word the engine has already sent, and an
+engine with two codewords in the queue is not chosen, so the queue never
+overflows. With ``out_ready`` at 1 that frame leaves the collector within
+about 15 cycles of its status word, well inside the 181-cycle copy that
+precedes ``sts_free``, so the limit costs no start at the stall limit derived
+under Schedule.
 
 Clocks and resets
 -----------------

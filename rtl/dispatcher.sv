@@ -2,7 +2,9 @@
 module dispatcher
   import ldpc_pkg::*;
 #(
-  localparam int ENGINE_WIDTH = $clog2(ENGINES)
+  localparam int ENGINE_WIDTH = $clog2(ENGINES),
+  localparam int QUEUE_DEPTH = 2 * ENGINES,
+  localparam int QUEUE_WIDTH = $clog2(QUEUE_DEPTH)
 ) (
   input  logic                        clk,
   input  logic                        reset,
@@ -23,6 +25,7 @@ module dispatcher
 
   // ENGINE STATE
   input  logic [ENGINES-1:0]          engine_free,
+  output logic [ENGINES-1:0]          engine_available,
   output logic [ENGINES-1:0]          engine_held,
 
   // QUEUE HEAD
@@ -52,7 +55,9 @@ module dispatcher
   localparam int SETTLE_CYCLES = 4;
 
   logic [2:0]              settle;
-  logic [ENGINES-1:0]      candidates;
+  logic [ENGINES-1:0]      reported_free;
+  logic [ENGINES-1:0]      claimed;
+  logic [ENGINES-1:0]      full;
   logic [ENGINE_WIDTH-1:0] last_engine;
   logic                    found;
   logic [ENGINE_WIDTH-1:0] choice;
@@ -65,7 +70,12 @@ module dispatcher
     end
   end
 
-  assign candidates = (settle != '0 ? '1 : engine_free) & ~engine_held;
+  // An engine reports sts_free until its first dispatch word arrives, so it
+  // stays claimed from the dispatch until sts_free is seen low. It may also
+  // report free while the top still holds its last frame, so an engine with
+  // two codewords in the queue is not chosen. That bounds the queue at 16.
+  assign reported_free = settle != '0 ? '1 : engine_free;
+  assign engine_available = reported_free & ~claimed & ~full;
 
   // Round robin from the engine after the last one dispatched.
   always_comb begin
@@ -74,7 +84,7 @@ module dispatcher
     choice = '0;
     for (int offset = 1; offset <= ENGINES; offset++) begin
       position = last_engine + ENGINE_WIDTH'(offset);
-      if (!found && candidates[position]) begin
+      if (!found && engine_available[position]) begin
         found = 1'b1;
         choice = position;
       end
@@ -100,42 +110,62 @@ module dispatcher
     end
   end
 
-  // HELD ENGINES
-  // Held from dispatch until the collector takes the engine's status word.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      engine_held <= '0;
-    end else begin
-      for (int e = 0; e < ENGINES; e++) begin
-        if (dispatch && choice == ENGINE_WIDTH'(e)) begin
-          engine_held[e] <= 1'b1;
-        end else if (head_pop && head_engine == ENGINE_WIDTH'(e)) begin
-          engine_held[e] <= 1'b0;
+  // CLAIMS AND HELD CODEWORDS
+  // A codeword is held from its dispatch until the collector takes its status
+  // word, and an engine holds at most two.
+  for (genvar e = 0; e < ENGINES; e++) begin : g_engine
+    logic       taken;
+    logic       collected;
+    logic       claim;
+    logic [1:0] held_count;
+
+    assign taken = dispatch && choice == ENGINE_WIDTH'(e);
+    assign collected = head_pop && head_engine == ENGINE_WIDTH'(e);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        claim <= 1'b0;
+        held_count <= '0;
+      end else begin
+        if (taken) begin
+          claim <= 1'b1;
+        end else if (settle == '0 && !engine_free[e]) begin
+          claim <= 1'b0;
+        end
+
+        if (taken && !collected) begin
+          held_count <= held_count + 1'b1;
+        end else if (collected && !taken) begin
+          held_count <= held_count - 1'b1;
         end
       end
     end
+
+    assign claimed[e] = claim;
+    assign engine_held[e] = held_count != '0;
+    assign full[e] = held_count[1];
   end
 
   // DISPATCH-ORDER QUEUE
-  logic [ENGINE_WIDTH-1:0] queue_engine [ENGINES];
-  logic [15:0]             queue_sequence [ENGINES];
-  logic [ENGINE_WIDTH-1:0] queue_head;
-  logic [ENGINE_WIDTH-1:0] queue_tail;
-  logic [ENGINE_WIDTH:0]   queue_count;
-  logic [ENGINE_WIDTH-1:0] queue_latest;
+  logic [ENGINE_WIDTH-1:0] queue_engine [QUEUE_DEPTH];
+  logic [15:0]             queue_sequence [QUEUE_DEPTH];
+  logic [QUEUE_WIDTH-1:0]  queue_head;
+  logic [QUEUE_WIDTH-1:0]  queue_tail;
+  logic [QUEUE_WIDTH:0]    queue_count;
+  logic [QUEUE_WIDTH-1:0]  queue_latest;
 
   // A truncating start takes over the entry of the codeword it cuts.
   assign queue_latest = queue_tail - 1'b1;
 
-  for (genvar slot = 0; slot < ENGINES; slot++) begin : g_slot
+  for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_slot
     logic                    slot_clk;
     logic [ENGINE_WIDTH-1:0] slot_engine;
     logic [15:0]             slot_sequence;
 
     clock_gate u_clock_gate (
       .clk       (clk),
-      .enable    ((dispatch && queue_tail == ENGINE_WIDTH'(slot))
-                  || (truncate && queue_latest == ENGINE_WIDTH'(slot))),
+      .enable    ((dispatch && queue_tail == QUEUE_WIDTH'(slot))
+                  || (truncate && queue_latest == QUEUE_WIDTH'(slot))),
       .scan_en   (scan_en),
       .gated_clk (slot_clk)
     );
@@ -161,7 +191,7 @@ module dispatcher
       if (head_pop) begin
         queue_head <= queue_head + 1'b1;
       end
-      queue_count <= queue_count + (ENGINE_WIDTH + 1)'(dispatch) - (ENGINE_WIDTH + 1)'(head_pop);
+      queue_count <= queue_count + (QUEUE_WIDTH + 1)'(dispatch) - (QUEUE_WIDTH + 1)'(head_pop);
     end
   end
 

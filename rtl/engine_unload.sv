@@ -1,4 +1,4 @@
-// Hard-decision assembly and credit-paced return words of a decoded codeword.
+// Hard-decision assembly, the saved frame and credit-paced return words of a decoded codeword.
 module engine_unload
   import ldpc_pkg::*;
 (
@@ -10,16 +10,24 @@ module engine_unload
   input  logic                      pair_issue,
   output logic                      pair_buffer_ready,
 
+  // SAVE AREA
+  input  logic                      copy,              // pairs go to the save area, not the port
+  output logic                      save_ready,
+  input  logic                      save_write,
+  output logic [4*GROUP_WORDS*ROW_UNITS-1:0] inverted_slots,   // both buffers, complemented
+
   // POSTERIOR READ DATA
   input  logic                      unload_valid,
   input  logic                      unload_buffer,
   input  logic [1:0]                unload_cycle,
   input  logic [1:0]                unload_offset,
   input  logic                      unload_last,
+  input  logic                      unload_saved,
   input  logic [4*128-1:0]          posterior_data,
+  input  logic [8*ROW_UNITS-1:0]    saved_data,
 
   // STATUS
-  input  logic [3:0]                iterations,
+  input  logic [3:0]                iterations,        // of the saved frame
   input  logic                      converged,
   output logic                      status_sent,
 
@@ -37,6 +45,8 @@ module engine_unload
   logic [3:0]                       credits;
   logic [4*ROW_UNITS-1:0]           bank_signs;
   logic [4*ROW_UNITS-1:0]           arriving;
+  logic [4*ROW_UNITS-1:0]           even_group_data;
+  logic [4*ROW_UNITS-1:0]           odd_group_data;
   logic [2*SLOTS*ROW_UNITS-1:0]     collected;
   logic [1:0][2:0]                  arrived;
   logic [1:0]                       pairs_in_flight;
@@ -51,7 +61,7 @@ module engine_unload
   logic                             return_clk;
 
   // CREDITS
-  assign emit = head_ready && (credits != 4'd0);
+  assign emit = head_ready && (credits != 4'd0) && !copy;
   assign status_sent = status_pending && (credits != 4'd0);
 
   always_ff @(posedge clk) begin
@@ -66,6 +76,8 @@ module engine_unload
   // Cycle c of a pair brings words 4c to 4c + 3 of the pair, word u from bank
   // (offset + u) mod 4. Only the sign of each lane is kept, in one of two
   // buffers so that the next pair can be read while this one waits for credits.
+  // A word read back from the save area refills groups 0 and 1, or the groups
+  // above, exactly as the copy took them.
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       for (int lane = 0; lane < ROW_UNITS; lane++) begin
@@ -77,38 +89,49 @@ module engine_unload
       source_bank = 2'(slot) + unload_offset;
       arriving[ROW_UNITS * slot +: ROW_UNITS] = bank_signs[ROW_UNITS * source_bank +: ROW_UNITS];
     end
+    even_group_data = unload_saved ? saved_data[4*ROW_UNITS-1:0] : arriving;
+    odd_group_data = unload_saved ? saved_data[8*ROW_UNITS-1:4*ROW_UNITS] : arriving;
   end
 
   for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
     for (genvar group = 0; group < GROUPS; group++) begin : g_group
       logic                      group_clk;
+      logic                      group_hit;
       logic [4*ROW_UNITS-1:0]    slots;
+
+      assign group_hit = unload_saved ? (unload_cycle[0] == (group >= 2)) : (unload_cycle == 2'(group));
 
       clock_gate u_collect_gate (
         .clk       (clk),
-        .enable    (unload_valid && (unload_buffer == 1'(buffer)) && (unload_cycle == 2'(group))),
+        .enable    (unload_valid && (unload_buffer == 1'(buffer)) && group_hit),
         .scan_en   (scan_en),
         .gated_clk (group_clk)
       );
 
       always_ff @(posedge group_clk) begin
-        slots <= arriving;
+        slots <= (group % 2 == 0) ? even_group_data : odd_group_data;
       end
 
       assign collected[(SLOTS * buffer + 4 * group) * ROW_UNITS +: 4 * ROW_UNITS] = slots;
     end
   end
 
+  // The save data leaves inverted, as the flops hold it, so that no inverter
+  // per bit is needed at the port.
+  assign inverted_slots = ~collected;
+
   // BUFFER STATE
   // Pairs alternate between the buffers. A third pair may be issued into the
   // head buffer once every word left there is ready and holds a credit, because
-  // those words then leave before the new reads overwrite their slots.
+  // those words then leave before the new reads overwrite their slots. During
+  // the copy a buffer is freed only by its write into the save area.
   assign pair_buffer_ready = (pairs_in_flight < 2'd2) ||
-                             ((pairs_in_flight == 2'd2) && (arrived[head] == 3'(GROUPS)) &&
+                             (!copy && (pairs_in_flight == 2'd2) && (arrived[head] == 3'(GROUPS)) &&
                               (credits >= 4'(WORDS_PER_PAIR) - {2'd0, head_word}));
   assign head_ready = (pairs_in_flight != 2'd0) &&
                       ((head_word == 2'd0) ? (arrived[head] >= 3'd2) : (arrived[head] == 3'(GROUPS)));
-  assign pair_done = emit && (head_word == 2'(WORDS_PER_PAIR - 1));
+  assign save_ready = copy && (pairs_in_flight != 2'd0) && (arrived[head] == 3'(GROUPS));
+  assign pair_done = copy ? save_write : (emit && (head_word == 2'(WORDS_PER_PAIR - 1)));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -121,7 +144,8 @@ module engine_unload
     end else begin
       pairs_in_flight <= pairs_in_flight + {1'b0, pair_issue} - {1'b0, pair_done};
       if (unload_valid) begin
-        arrived[unload_buffer] <= arrived[unload_buffer] + 3'd1;
+        arrived[unload_buffer] <= arrived[unload_buffer] +
+                                  (!unload_saved ? 3'd1 : unload_cycle[0] ? 3'(GROUPS - 2) : 3'd2);
         buffer_last[unload_buffer] <= unload_last;
       end
       if (pair_done) begin

@@ -1,4 +1,4 @@
-// Decode schedule, memory addressing, load and unload sequencing and the stop decision.
+// Decode schedule, memory addressing, load, copy and unload sequencing and the stop decision.
 module layer_sequencer
   import ldpc_pkg::*;
 (
@@ -18,6 +18,7 @@ module layer_sequencer
   output logic [3:0]                  posterior_chip_enable,
   output logic [3:0]                  posterior_write_enable,
   output logic [3:0][7:0]             posterior_address,
+  output logic                        posterior_save_select,
   output logic [1:0]                  read_bank,
   output logic [3:0]                  read_rotation,
   output logic                        read_stage1_enable,
@@ -63,14 +64,18 @@ module layer_sequencer
   // UNLOAD
   input  logic                        pair_buffer_ready,
   output logic                        pair_issue,
+  output logic                        copy,
+  input  logic                        save_ready,
+  output logic                        save_write,
   output logic                        unload_valid,
   output logic                        unload_buffer,
   output logic [1:0]                  unload_cycle,
   output logic [1:0]                  unload_offset,
   output logic                        unload_last,
+  output logic                        unload_saved,
   input  logic                        status_sent,
-  output logic [3:0]                  iterations,
-  output logic                        converged,
+  output logic [3:0]                  saved_iterations,
+  output logic                        saved_converged,
 
   // ENGINE STATUS
   output logic                        free,
@@ -91,7 +96,7 @@ module layer_sequencer
     IDLE,
     LOAD,
     DECODE,
-    UNLOAD
+    SAVE
   } state_t;
 
   // Posterior word w of column j sits in bank (w + offset) mod 4 at address 2j + (w >= 4).
@@ -133,6 +138,8 @@ module layer_sequencer
   logic                          stop;
   logic [LIMIT_WIDTH-1:0]        iteration_limit;
   logic [3:0]                    iteration;
+  logic [3:0]                    iterations;
+  logic                          converged;
   logic                          iteration_odd;
   logic                          iteration_changed;
   logic                          config_clk;
@@ -212,6 +219,17 @@ module layer_sequencer
   logic                          write2_pass_end;
   logic                          pins_pass_end;
 
+  // Save area
+  logic                          frame_pending;
+  logic                          copy_start;
+  logic                          copy_done;
+  logic                          drain_active;
+  logic                          drain_go;
+  logic [5:0]                    save_pair;
+  logic                          save_half;
+  logic [1:0]                    drain_bank;
+  logic [7:0]                    save_address;
+
   // Unload issue
   logic                          unload_active;
   logic [5:0]                    unload_pair;
@@ -224,10 +242,13 @@ module layer_sequencer
   logic [3:1][1:0]               unload_tag_offset;
   logic [3:1]                    unload_tag_last;
   logic [3:1]                    unload_tag_buffer;
+  logic [3:1]                    unload_tag_saved;
 
   // Memory pin hits
   logic [3:0]                    posterior_read_hit;
   logic [3:0]                    posterior_write_hit;
+  logic [3:0]                    posterior_save_hit;
+  logic [3:0]                    posterior_drain_hit;
   logic [7:0]                    message_read_hit;
   logic [7:0]                    message_write_hit;
 
@@ -243,7 +264,7 @@ module layer_sequencer
       done <= 1'b0;
     end else begin
       free <= (state == IDLE);
-      done <= (state == UNLOAD);
+      done <= frame_pending;
       case (state)
         IDLE: begin
           if (load_first_accept) begin
@@ -257,11 +278,11 @@ module layer_sequencer
         end
         DECODE: begin
           if (stop) begin
-            state <= UNLOAD;
+            state <= SAVE;
           end
         end
         default: begin
-          if (status_sent) begin
+          if (copy_done) begin
             state <= IDLE;
           end
         end
@@ -286,7 +307,7 @@ module layer_sequencer
   always_comb begin
     case (state)
       DECODE: offset_column = lookup_column;
-      UNLOAD: offset_column = {unload_pair, (UNLOAD_CYCLES == 4) && unload_step[1]};
+      SAVE: offset_column = {unload_pair, (UNLOAD_CYCLES == 4) && unload_step[1]};
       default: offset_column = load_position_column;
     endcase
     offset = bank_offset(offset_column);
@@ -426,7 +447,11 @@ module layer_sequencer
     end
   end
 
-  assign read_bank = stage_info[3][9:8];
+  // A save-area read takes the bank mux in the stage where a decode read would.
+  always_ff @(posedge clk) begin
+    read_bank <= unload_tag_saved[2] ? {unload_tag_step[2][0], unload_tag_buffer[2]} : stage_info[2][9:8];
+  end
+
   assign read_rotation = stage_info[3][13:10];
   assign read_stage1_enable = stage_valid[3];
   assign read_stage2_enable = stage_valid[4];
@@ -592,20 +617,75 @@ module layer_sequencer
     end
   end
 
+  // SAVE AREA
+  // The decisions of pair m of data columns are kept as two words at address
+  // 224 + m / 2: groups 0 and 1 of its unload buffer in bank m mod 2, the groups
+  // above in bank 2 + m mod 2. The copy writes both in one cycle. The saved
+  // frame is read back one word at a time in cycles in which the decode issues
+  // no read and the bank takes no write, both known from flops.
+  assign copy = (state == SAVE) && !frame_pending;
+  assign copy_start = (stop && (!frame_pending || status_sent)) || ((state == SAVE) && status_sent);
+  assign save_write = copy && save_ready && (unload_step == 2'd0);
+  assign copy_done = save_write && (save_pair == 6'(PAIRS - 1));
+  assign drain_bank = {save_half, save_pair[0]};
+  assign save_address = {3'b111, save_pair[5:1]};
+  assign drain_go = drain_active && !lookup_valid && !posterior_write_hit[drain_bank] &&
+                    (save_half || pair_buffer_ready);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frame_pending <= 1'b0;
+      drain_active <= 1'b0;
+      save_pair <= '0;
+      save_half <= 1'b0;
+    end else begin
+      if (copy_done) begin
+        frame_pending <= 1'b1;
+      end else if (status_sent) begin
+        frame_pending <= 1'b0;
+      end
+      if (copy_done) begin
+        drain_active <= 1'b1;
+        save_pair <= '0;
+      end else if (save_write) begin
+        save_pair <= save_pair + 6'd1;
+      end else if (drain_go) begin
+        save_half <= ~save_half;
+        if (save_half) begin
+          if (save_pair == 6'(PAIRS - 1)) begin
+            drain_active <= 1'b0;
+            save_pair <= '0;
+          end else begin
+            save_pair <= save_pair + 6'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // The status of a frame is kept beside its saved decisions, because the next
+  // decode overwrites the sequencer's own.
+  always_ff @(posedge clk) begin
+    if (copy_done) begin
+      saved_iterations <= iterations;
+      saved_converged <= converged;
+    end
+  end
+
   // UNLOAD ISSUE
   // A pair of data columns is read from all four banks at once, into whichever of
   // the two unload buffers is free. The pair takes three cycles at 16 row units
   // and four at 12, where each column takes two.
   assign drained = ~(|stage_valid) & ~lookup_valid & ~back_valid & ~add_valid & ~write1_valid & ~write2_valid;
-  assign unload_issue = unload_active && drained && ((unload_step != 2'd0) || pair_buffer_ready);
-  assign pair_issue = unload_issue && (unload_step == 2'd0);
+  assign unload_issue = unload_active && drained && !save_write && ((unload_step != 2'd0) || pair_buffer_ready);
+  assign pair_issue = (unload_issue && (unload_step == 2'd0)) || (drain_go && !save_half);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       unload_active <= 1'b0;
       unload_pair <= '0;
       unload_step <= '0;
-    end else if (stop) begin
+    end else if (copy_start) begin
       unload_active <= 1'b1;
       unload_pair <= '0;
       unload_step <= '0;
@@ -645,16 +725,19 @@ module layer_sequencer
   always_ff @(posedge clk) begin
     if (reset) begin
       unload_tag_valid <= '0;
+      unload_tag_saved <= '0;
     end else begin
-      unload_tag_valid <= {unload_tag_valid[2:1], unload_issue};
+      unload_tag_valid <= {unload_tag_valid[2:1], unload_issue | drain_go};
+      unload_tag_saved <= {unload_tag_saved[2:1], drain_go};
     end
   end
 
+  // Only the read-back marks the last pair, so the copy never raises the status word.
   always_ff @(posedge clk) begin
-    unload_tag_step <= {unload_tag_step[2:1], unload_step};
+    unload_tag_step <= {unload_tag_step[2:1], drain_go ? {1'b0, save_half} : unload_step};
     unload_tag_offset <= {unload_tag_offset[2:1], offset};
-    unload_tag_last <= {unload_tag_last[2:1], unload_pair == 6'(PAIRS - 1)};
-    unload_tag_buffer <= {unload_tag_buffer[2:1], unload_pair[0]};
+    unload_tag_last <= {unload_tag_last[2:1], drain_go && (save_pair == 6'(PAIRS - 1))};
+    unload_tag_buffer <= {unload_tag_buffer[2:1], drain_go ? save_pair[0] : unload_pair[0]};
   end
 
   assign unload_valid = unload_tag_valid[3];
@@ -662,12 +745,15 @@ module layer_sequencer
   assign unload_offset = unload_tag_offset[3];
   assign unload_last = unload_tag_last[3];
   assign unload_buffer = unload_tag_buffer[3];
+  assign unload_saved = unload_tag_saved[3];
 
   // POSTERIOR PINS
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       posterior_read_hit[bank] = lookup_valid && (issue_bank == 2'(bank));
       posterior_write_hit[bank] = write2_valid && (write2_bank == 2'(bank));
+      posterior_save_hit[bank] = save_write && (save_pair[0] == 1'(bank));
+      posterior_drain_hit[bank] = drain_go && (drain_bank == 2'(bank));
     end
   end
 
@@ -675,18 +761,25 @@ module layer_sequencer
     if (reset) begin
       posterior_chip_enable <= '0;
       posterior_write_enable <= '0;
+      posterior_save_select <= 1'b0;
     end else begin
-      posterior_chip_enable <= posterior_read_hit | posterior_write_hit | {4{unload_issue}};
-      posterior_write_enable <= posterior_write_hit;
+      posterior_chip_enable <= posterior_read_hit | posterior_write_hit | {4{unload_issue}} |
+                               posterior_save_hit | posterior_drain_hit;
+      posterior_write_enable <= posterior_write_hit | posterior_save_hit;
+      posterior_save_select <= save_write;
     end
   end
 
+  // Save-area accesses happen only while the decode issues no read, so the
+  // registered lookup_valid chooses their address without waiting for the hits.
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 4; bank++) begin
       if (posterior_write_hit[bank]) begin
         posterior_address[bank] <= write2_address;
       end else if (unload_issue) begin
         posterior_address[bank] <= unload_address[bank];
+      end else if (!lookup_valid) begin
+        posterior_address[bank] <= save_address;
       end else begin
         posterior_address[bank] <= issue_address;
       end
@@ -808,6 +901,9 @@ module layer_sequencer
 
   // ASSERTIONS
   assert property (@(posedge clk) disable iff (reset) (posterior_read_hit & posterior_write_hit) == 4'd0);
+  assert property (@(posedge clk) disable iff (reset)
+    ((posterior_save_hit | posterior_drain_hit) & (posterior_read_hit | posterior_write_hit)) == 4'd0);
+  assert property (@(posedge clk) disable iff (reset) !(save_write && (unload_issue || drain_go)));
   assert property (@(posedge clk) disable iff (reset) (message_read_hit & message_write_hit) == 8'd0);
 
   // The write-back of circulant 0 closes a pass 57 cycles after its first read.

@@ -26,6 +26,8 @@ module ldpc_engine
   localparam int POSTERIOR_BITS = ROW_UNITS * POSTERIOR_WIDTH;
   localparam int MESSAGE_BITS = ROW_UNITS * MESSAGE_WIDTH;
   localparam int FORWARD_BITS = MESSAGE_BITS + ROW_UNITS + 14;
+  localparam int PAIR_BITS = 4 * GROUP_WORDS * ROW_UNITS;
+  localparam int UPPER_SAVE_BITS = 2 * GROUP_WORDS * ROW_UNITS - POSTERIOR_BITS;
 
   // Reset pipeline
   logic [1:0]                    reset_pipe;
@@ -45,6 +47,7 @@ module ldpc_engine
   logic [3:0]                    posterior_chip_enable;
   logic [3:0]                    posterior_write_enable;
   logic [3:0][7:0]               posterior_address;
+  logic                          posterior_save_select;
   logic [1:0]                    read_bank;
   logic [3:0]                    read_rotation;
   logic                          read_stage1_enable;
@@ -83,14 +86,18 @@ module ldpc_engine
   logic                          back_end;
   logic                          pair_buffer_ready;
   logic                          pair_issue;
+  logic                          copy;
+  logic                          save_ready;
+  logic                          save_write;
   logic                          unload_valid;
   logic                          unload_buffer;
   logic [1:0]                    unload_cycle;
   logic [1:0]                    unload_offset;
   logic                          unload_last;
+  logic                          unload_saved;
   logic                          status_sent;
-  logic [3:0]                    iterations;
-  logic                          converged;
+  logic [3:0]                    saved_iterations;
+  logic                          saved_converged;
 
   // Datapath
   logic [4*128-1:0]              posterior_read_data;
@@ -99,6 +106,8 @@ module ldpc_engine
   logic [POSTERIOR_BITS-1:0]     load_word;
   logic [POSTERIOR_BITS-1:0]     write_source;
   logic [POSTERIOR_BITS-1:0]     posterior_write_data;
+  logic [3:0][127:0]             bank_write_data;
+  logic [PAIR_BITS-1:0]          inverted_slots;
   logic [8*128-1:0]              message_read_data;
   logic [MESSAGE_BITS-1:0]       message_selected;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -158,6 +167,7 @@ module ldpc_engine
     .posterior_chip_enable    (posterior_chip_enable),
     .posterior_write_enable   (posterior_write_enable),
     .posterior_address        (posterior_address),
+    .posterior_save_select    (posterior_save_select),
     .read_bank                (read_bank),
     .read_rotation            (read_rotation),
     .read_stage1_enable       (read_stage1_enable),
@@ -195,27 +205,48 @@ module ldpc_engine
     .sign_changed             (|lane_sign_changed),
     .pair_buffer_ready        (pair_buffer_ready),
     .pair_issue               (pair_issue),
+    .copy                     (copy),
+    .save_ready               (save_ready),
+    .save_write               (save_write),
     .unload_valid             (unload_valid),
     .unload_buffer            (unload_buffer),
     .unload_cycle             (unload_cycle),
     .unload_offset            (unload_offset),
     .unload_last              (unload_last),
+    .unload_saved             (unload_saved),
     .status_sent              (status_sent),
-    .iterations               (iterations),
-    .converged                (converged),
+    .saved_iterations         (saved_iterations),
+    .saved_converged          (saved_converged),
     .free                     (sts_free),
     .done                     (sts_done)
   );
 
   // POSTERIOR STORE
+  // A copy cycle writes unload buffer b into banks b and 2 + b, the lower groups
+  // into the first. The upper word of a pair is short at 16 row units, and the
+  // rest of its bank word takes the write-back data unchanged.
   for (genvar bank = 0; bank < 4; bank++) begin : g_post
+    localparam int BUFFER_BASE = (bank % 2) * PAIR_BITS / 2;
+    logic [POSTERIOR_BITS-1:0] saved_word;
+
+    if (bank < 2) begin : g_lower
+      assign saved_word = ~inverted_slots[BUFFER_BASE +: POSTERIOR_BITS];
+    end else if (UPPER_SAVE_BITS == POSTERIOR_BITS) begin : g_upper
+      assign saved_word = ~inverted_slots[BUFFER_BASE + POSTERIOR_BITS +: POSTERIOR_BITS];
+    end else begin : g_upper_short
+      assign saved_word = {posterior_write_data[POSTERIOR_BITS-1:UPPER_SAVE_BITS],
+                           ~inverted_slots[BUFFER_BASE + POSTERIOR_BITS +: UPPER_SAVE_BITS]};
+    end
+
+    assign bank_write_data[bank] = 128'(posterior_save_select ? saved_word : posterior_write_data);
+
     sram_256x128 u_ram (
       .clk          (clk),
       .scan_en      (scan_en),
       .chip_enable  (posterior_chip_enable[bank]),
       .write_enable (posterior_write_enable[bank]),
       .address      (posterior_address[bank]),
-      .write_data   (128'(posterior_write_data)),
+      .write_data   (bank_write_data[bank]),
       .read_data    (posterior_read_data[128*bank +: 128])
     );
   end
@@ -376,14 +407,20 @@ module ldpc_engine
     .scan_en           (scan_en),
     .pair_issue        (pair_issue),
     .pair_buffer_ready (pair_buffer_ready),
+    .copy              (copy),
+    .save_ready        (save_ready),
+    .save_write        (save_write),
+    .inverted_slots    (inverted_slots),
     .unload_valid      (unload_valid),
     .unload_buffer     (unload_buffer),
     .unload_cycle      (unload_cycle),
     .unload_offset     (unload_offset),
     .unload_last       (unload_last),
+    .unload_saved      (unload_saved),
     .posterior_data    (posterior_read_data),
-    .iterations        (iterations),
-    .converged         (converged),
+    .saved_data        (posterior_selected),
+    .iterations        (saved_iterations),
+    .converged         (saved_converged),
     .status_sent       (status_sent),
     .credit            (credit),
     .ret_valid         (ret_valid),

@@ -86,6 +86,7 @@ module ldpc_top
   logic [CORR_TABLE_WIDTH-1:0] corr_table;
   logic [15:0]                 sequence_number;
   logic [ENGINES-1:0]          engine_free;
+  logic [ENGINES-1:0]          engine_available;
   logic [ENGINES-1:0]          engine_held;
   logic                        head_valid;
   logic [ENGINE_WIDTH-1:0]     head_engine;
@@ -115,33 +116,34 @@ module ldpc_top
   );
 
   dispatcher u_dispatcher (
-    .clk             (clk),
-    .reset           (top_reset),
-    .scan_en         (scan_en),
-    .start           (start),
-    .loading         (loading),
-    .accept          (accept),
-    .accept_engine   (accept_engine),
-    .truncate        (truncate),
-    .drop            (drop),
-    .sequence_number (sequence_number),
-    .iter_limit      (iter_limit),
-    .corr_table      (corr_table),
-    .engine_free     (engine_free),
-    .engine_held     (engine_held),
-    .head_valid      (head_valid),
-    .head_engine     (head_engine),
-    .head_sequence   (head_sequence),
-    .head_pop        (head_pop),
-    .word_valid      (word_valid),
-    .word_first      (word_first),
-    .word_engine     (word_engine),
-    .word_data       (word_data),
-    .disp_valid      (disp_valid),
-    .disp_first      (disp_first),
-    .disp_data       (disp_data),
-    .disp_corr_table (disp_corr_table),
-    .disp_iter_limit (disp_iter_limit)
+    .clk              (clk),
+    .reset            (top_reset),
+    .scan_en          (scan_en),
+    .start            (start),
+    .loading          (loading),
+    .accept           (accept),
+    .accept_engine    (accept_engine),
+    .truncate         (truncate),
+    .drop             (drop),
+    .sequence_number  (sequence_number),
+    .iter_limit       (iter_limit),
+    .corr_table       (corr_table),
+    .engine_free      (engine_free),
+    .engine_available (engine_available),
+    .engine_held      (engine_held),
+    .head_valid       (head_valid),
+    .head_engine      (head_engine),
+    .head_sequence    (head_sequence),
+    .head_pop         (head_pop),
+    .word_valid       (word_valid),
+    .word_first       (word_first),
+    .word_engine      (word_engine),
+    .word_data        (word_data),
+    .disp_valid       (disp_valid),
+    .disp_first       (disp_first),
+    .disp_data        (disp_data),
+    .disp_corr_table  (disp_corr_table),
+    .disp_iter_limit  (disp_iter_limit)
   );
 
   // DISPATCH BUS
@@ -313,7 +315,7 @@ module ldpc_top
     .truncated        (truncate),
     .delivered        (delivered),
     .delivered_status (delivered_status),
-    .engine_free      (engine_free),
+    .engine_free      (engine_available),
     .engine_held      (engine_held),
     .iter_limit       (iter_limit),
     .corr_table       (corr_table),

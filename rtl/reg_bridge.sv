@@ -23,18 +23,20 @@ module reg_bridge (
 );
 
   // REGISTER PORT INPUTS
-  // The request flop is reset so that reg_req is ignored until the register
-  // port reset has been released. The others are qualified by it.
+  // The request level rises once the core has dropped its last acknowledge
+  // and falls as the acknowledge arrives. It stays low during a core reset, so
+  // the core never repeats an acknowledged access after the reset.
   logic        request;
   logic        request_write;
   logic [13:0] request_index;
   logic [31:0] request_wdata;
+  logic        ack_sync;
 
   always_ff @(posedge reg_clk) begin
-    if (!reg_reset_n) begin
+    if (!reg_reset_n || !reg_core_reset_n) begin
       request <= 1'b0;
     end else begin
-      request <= reg_req;
+      request <= reg_req && !reg_ack && !ack_sync;
     end
     request_write <= reg_write;
     request_index <= reg_index;
@@ -98,26 +100,23 @@ module reg_bridge (
   end
 
   // ACKNOWLEDGE BACK TO REG_CLK
-  // Both resets clear the acknowledge, so reg_ack stays low while the core is
-  // in reset even if the core had already served the request.
-  logic ack_reset;
-  logic ack_sync;
+  // Once set, reg_ack and reg_rdata hold until reg_req falls, also across a
+  // core reset.
+  logic ack_taken;
   logic rdata_clk;
-
-  assign ack_reset = !reg_reset_n || !reg_core_reset_n;
 
   sync_2ff u_ack_sync (
     .clk      (reg_clk),
-    .reset    (ack_reset),
+    .reset    (!reg_reset_n),
     .data_in  (acknowledge),
     .data_out (ack_sync)
   );
 
-  // Read data is taken as the synchronized acknowledge rises, one cycle
-  // before reg_ack.
+  assign ack_taken = request && ack_sync && reg_core_reset_n;
+
   clock_gate u_rdata_gate (
     .clk       (reg_clk),
-    .enable    (ack_sync && !reg_ack),
+    .enable    (ack_taken),
     .scan_en   (scan_en),
     .gated_clk (rdata_clk)
   );
@@ -127,10 +126,12 @@ module reg_bridge (
   end
 
   always_ff @(posedge reg_clk) begin
-    if (ack_reset) begin
+    if (!reg_reset_n) begin
       reg_ack <= 1'b0;
+    end else if (reg_ack) begin
+      reg_ack <= reg_req;
     end else begin
-      reg_ack <= ack_sync;
+      reg_ack <= ack_taken;
     end
   end
 

@@ -21,7 +21,7 @@ module reg_file
   input  logic [5:0]                  delivered_status,  // crc_pass, converged, iterations
 
   // ENGINE STATE
-  input  logic [ENGINES-1:0]          engine_free,
+  input  logic [ENGINES-1:0]          engine_free,       // free for dispatch
   input  logic [ENGINES-1:0]          engine_held,
 
   // CONFIGURATION
@@ -129,14 +129,20 @@ module reg_file
   assign counter_increment[6] = delivered_status[3:0];
 
   // Each counter adds as two 16-bit halves, the upper one as a carry select.
+  // The carry out of the lower half comes from its low nibble and a flag,
+  // registered with the count, that bits [15:4] are all ones. That keeps the
+  // 16-bit carry chain off the path into the upper half.
   for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
     logic        counter_clk;
     logic [31:0] count;
-    logic [16:0] low_sum;
+    logic        low_top_full;            // count[15:4] is all ones
+    logic [4:0]  nibble_sum;
+    logic [11:0] low_top_next;
     logic [15:0] high_next;
 
-    assign low_sum = {1'b0, count[15:0]} + 17'(counter_increment[c]);
-    assign high_next = low_sum[16] ? count[31:16] + 1'b1 : count[31:16];
+    assign nibble_sum = {1'b0, count[3:0]} + 5'(counter_increment[c]);
+    assign low_top_next = count[15:4] + 12'(nibble_sum[4]);
+    assign high_next = (low_top_full && nibble_sum[4]) ? count[31:16] + 1'b1 : count[31:16];
 
     clock_gate u_clock_gate (
       .clk       (clk),
@@ -147,9 +153,11 @@ module reg_file
 
     always_ff @(posedge counter_clk) begin
       if (reset) begin
-        count <= '0;
+        count        <= '0;
+        low_top_full <= 1'b0;
       end else begin
-        count <= {high_next, low_sum[15:0]};
+        count        <= {high_next, low_top_next, nibble_sum[3:0]};
+        low_top_full <= &low_top_next;
       end
     end
 

@@ -229,7 +229,6 @@ module ldpc_tb;
   int                 model_loading = -1;
   int                 model_loaded_pairs = 0;
   int                 codewords_started = 0;
-  logic [ENGINES-1:0] engine_busy = '0;
   logic [3:0]         expected_iter_limit = 4'd15;
   logic [23:0]        expected_corr_table = CORR_TABLE_RESET;
 
@@ -241,13 +240,71 @@ module ldpc_tb;
   logic [31:0] expected_not_converged = '0;
   logic [31:0] expected_iterations = '0;
 
+  // ENGINE OCCUPANCY
+  // An engine copies its decisions into a save area and is free again while that frame
+  // waits for the output. It holds at most one saved frame, so a second decode that ends
+  // before the saved frame is sent keeps the engine busy until the frame has gone and the
+  // new one is saved. Decode and save times come from the plan's cycle budget, so each
+  // engine is predicted busy, free, or either inside a window that a test must avoid.
+  localparam int ITERATION_CYCLES = 12 * (GROUP_WORDS * 25 + 33);
+  localparam int PACKING_CYCLES = 60;
+  localparam int SAVE_CYCLES = 200;
+  localparam int LINK_CYCLES = 10;
+  localparam int NEAR_WORD = 120;  // the engine may have sent its last word once this one leaves the pins
+
+  localparam int ENGINE_BUSY = 0;
+  localparam int ENGINE_FREE = 1;
+  localparam int ENGINE_EITHER = 2;
+
+  int     engine_held [ENGINES] = '{default: 0};         // frames the top holds for the engine, at most 2
+  longint engine_loaded [ENGINES] = '{default: -1};      // last pair of its newest codeword, -1 while loading
+  int     engine_iterations [ENGINES] = '{default: 0};   // iterations of its newest codeword
+  longint engine_older_near [ENGINES] = '{default: -1};  // its older frame passed NEAR_WORD at the pins
+  longint engine_older_gone [ENGINES] = '{default: -1};  // its older frame's status word left the pins
+
+  function automatic int engine_state(int engine);
+    longint decoded, save_from, save_to;
+    if (engine_held[engine] == 0) return ENGINE_FREE;
+    if (engine_loaded[engine] < 0) return ENGINE_BUSY;
+    decoded = engine_loaded[engine] + longint'(engine_iterations[engine]) * ITERATION_CYCLES;
+    if (engine_held[engine] == 2)
+      return (engine_older_near[engine] < 0 || cycle < decoded) ? ENGINE_BUSY : ENGINE_EITHER;
+
+    // The newest frame is saved once it has decoded and the older frame has gone
+    save_from = decoded > engine_older_near[engine] ? decoded : engine_older_near[engine];
+    save_to = decoded + PACKING_CYCLES;
+    if (engine_older_gone[engine] > save_to) save_to = engine_older_gone[engine];
+    if (cycle < save_from) return ENGINE_BUSY;
+    if (cycle > save_to + SAVE_CYCLES + LINK_CYCLES) return ENGINE_FREE;
+    return ENGINE_EITHER;
+  endfunction
+
+  function automatic logic [ENGINES-1:0] engines_busy();
+    logic [ENGINES-1:0] busy;
+    for (int e = 0; e < ENGINES; e++) busy[e] = engine_state(e) != ENGINE_FREE;
+    return busy;
+  endfunction
+
+  // ENGINE_STATE as predicted: free for dispatch in [7:0], holding a codeword in [15:8]
+  function automatic logic [31:0] model_engine_state();
+    logic [31:0] value = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (engine_state(e) == ENGINE_EITHER)
+        fail($sformatf("bench: ENGINE_STATE read while engine %0d may or may not be free", e));
+      value[e] = engine_state(e) == ENGINE_FREE;
+      value[8 + e] = engine_held[e] > 0;
+    end
+    return value;
+  endfunction
+
   function automatic void model_reset();
     frames.delete();
+    delivered_sequence.delete();
     model_sequence = '0;
     model_last_engine = ENGINES - 1;
     model_loading = -1;
     model_loaded_pairs = 0;
-    engine_busy = '0;
+    for (int e = 0; e < ENGINES; e++) engine_held[e] = 0;
     expected_iter_limit = 4'd15;
     expected_corr_table = CORR_TABLE_RESET;
     expected_started = '0;
@@ -276,17 +333,25 @@ module ldpc_tb;
     codewords_started++;
     if (model_loading >= 0 && model_loaded_pairs < PAIRS) begin
       expected_truncated++;
+      engine_iterations[model_loading] = case_iterations[id];
       frame = frames.pop_back();
       frame.case_id = 16'(id);
       frame.sequence_number = model_sequence;
       frames.push_back(frame);
     end else begin
-      for (int i = 1; i <= ENGINES; i++)
-        if (engine < 0 && !engine_busy[(model_last_engine + i) % ENGINES]) engine = (model_last_engine + i) % ENGINES;
+      for (int i = 1; i <= ENGINES; i++) begin
+        int candidate = (model_last_engine + i) % ENGINES;
+        int state = engine_state(candidate);
+        if (engine < 0 && state == ENGINE_EITHER)
+          fail($sformatf("bench: start of %s while engine %0d may or may not be free", case_name[id], candidate));
+        if (engine < 0 && state != ENGINE_BUSY) engine = candidate;
+      end
       if (engine < 0) begin
         expected_dropped++;
       end else begin
-        engine_busy[engine] = 1'b1;
+        engine_held[engine]++;
+        engine_older_near[engine] = -1;
+        engine_older_gone[engine] = -1;
         model_last_engine = engine;
         frame.case_id = 16'(id);
         frame.engine = 3'(engine);
@@ -294,6 +359,10 @@ module ldpc_tb;
         frames.push_back(frame);
       end
       model_loading = engine;
+    end
+    if (model_loading >= 0) begin
+      engine_loaded[model_loading] = -1;
+      engine_iterations[model_loading] = case_iterations[id];
     end
     model_loaded_pairs = 0;
     model_sequence++;
@@ -328,6 +397,8 @@ module ldpc_tb;
   int          last_start_edge = 0;
   logic [ENGINES-1:0] early_stop_engines = '0;   // engines that delivered a codeword stopped early
   logic [ENGINES-1:0] large_table_engines = '0;  // engines that delivered one under a table entry of 4 or more
+  logic [15:0] delivered_sequence [$];           // sequence numbers of the status words taken
+  logic        check_consecutive = 1'b0;
 
   function automatic logic large_entry(logic [23:0] table_value);
     for (int i = 0; i < 8; i++)
@@ -378,12 +449,17 @@ module ldpc_tb;
     if (word_index == DATA_WORDS && data[63:32] != crc)
       fail($sformatf("frame sequence %0d status CRC %h, data gives %h", frame.sequence_number, data[63:32], crc));
 
+    if (word_index == NEAR_WORD && engine_held[frame.engine] == 2) engine_older_near[frame.engine] = cycle;
     word_index++;
     if (word_index == FRAME_WORDS) begin
       if (frame_errors > 1)
         fail($sformatf("frame sequence %0d has %0d wrong words", frame.sequence_number, frame_errors));
       void'(frames.pop_front());
-      engine_busy[frame.engine] = 1'b0;
+      engine_held[frame.engine]--;
+      if (engine_held[frame.engine] == 1) engine_older_gone[frame.engine] = cycle;
+      if (check_consecutive && delivered_sequence.size() > 0 && data[31:16] != delivered_sequence[$] + 16'd1)
+        fail($sformatf("sequence number %0d delivered after %0d", data[31:16], delivered_sequence[$]));
+      delivered_sequence.push_back(data[31:16]);
       expected_delivered++;
       expected_crc_failed += {31'd0, !expected[5]};
       expected_not_converged += {31'd0, !expected[4]};
@@ -492,6 +568,7 @@ module ldpc_tb;
       llr_data <= {case_llr[active_case][2*active_pair+1], case_llr[active_case][2*active_pair]};
       active_pair++;
       model_loaded_pairs++;
+      if (model_loaded_pairs == PAIRS && model_loading >= 0) engine_loaded[model_loading] = cycle;
     end
 
     if (job_active && active_pair >= active_count) begin
@@ -673,7 +750,8 @@ module ldpc_tb;
     if (!reg_ack && reg_ack_before && reg_req_before && reg_rst_n) fail("reg_ack fell while reg_req was still 1");
     if (reg_ack && (reg_edges_low > 1 || (reg_edges_high >= 1 && reg_edges_high <= 4)))
       fail("reg_ack is 1 during or just after the register-side reset");
-    if (reg_ack && core_low_reg_edges > 4) fail("reg_ack is 1 during core reset");
+    // An acknowledge already seen may stay up through a core reset until reg_req falls.
+    if (reg_ack && !reg_ack_before && core_low_reg_edges > 4) fail("reg_ack rose during core reset");
     reg_ack_before = reg_ack;
     reg_req_before = reg_req;
   end
@@ -727,6 +805,7 @@ module ldpc_tb;
     if (out_valid) fail("out_valid is 1 with every frame delivered");
     if (expect_abort) fail("abort word never delivered");
     check_counters();
+    $display("run of %0d cycles", cycle);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d checks failed", failures);
     $finish;
@@ -750,7 +829,7 @@ module ldpc_tb;
     post_codeword(hard_case(measured_codewords), cut);
     post_codeword(find_case("easy_0"));
     wait (codewords_started == measured_codewords + 2);
-    if (expected_truncated != 1 || engine_busy != '1)
+    if (expected_truncated != 1 || engines_busy() != '1)
       fail("bench: the truncating start did not find every engine busy");
 
     // Oversized correction table
@@ -776,10 +855,11 @@ module ldpc_tb;
       fail($sformatf("bench: engines %b never decoded under the oversized table", ~large_table_engines));
   endtask
 
-  // REGISTERS AND OVERRUN
-  // Out_ready stays low, so every engine keeps its result and a ninth start is dropped.
-  // The configuration registers change in the middle of the first loads, and each new
-  // value must apply from the next start on.
+  // REGISTERS AND SAVE AREA
+  // Out_ready stays low, so every engine keeps its result. The first engine has saved its
+  // frame by the ninth start and takes that codeword too. The configuration registers
+  // change in the middle of the first loads, and each new value must apply from the next
+  // start on.
   task automatic run_registers();
     logic [15:0] unmapped [5] = '{16'h002C, 16'h0030, 16'h0100, 16'h8000, 16'hFFFC};
     watchdog_cycles = 75000;
@@ -849,17 +929,18 @@ module ldpc_tb;
     wait (codewords_started == 4 && model_loaded_pairs >= 4000);
     reg_write_check(ADDR_ITER_LIMIT, 32'd31);
 
-    // The ninth start finds no engine free
+    // The ninth start goes to engine 0 beside its saved frame
     wait (codewords_started == ENGINES + 1 && model_loaded_pairs >= 500);
-    reg_read_check(ADDR_ENGINE_STATE, 32'h0000_FF00, "ENGINE_STATE with every engine holding");
-    reg_read_check(ADDR_STARTED, 32'd9, "STARTED after the overrun");
-    reg_read_check(ADDR_DROPPED, 32'd1, "DROPPED after the overrun");
+    reg_read_check(ADDR_ENGINE_STATE, model_engine_state(), "ENGINE_STATE with every engine holding");
+    reg_read_check(ADDR_STARTED, 32'd9, "STARTED after the ninth start");
+    reg_read_check(ADDR_DROPPED, 32'd0, "DROPPED after the ninth start");
     reg_write_check(ADDR_ITER_LIMIT, 32'd1);
-    if (expected_dropped != 1) fail("bench: the ninth start was not predicted as dropped");
+    if (expected_dropped != 0 || frames[$].engine != 3'd0)
+      fail("bench: the ninth start was not predicted on engine 0");
     detector_wait();
     if (delivered_frames != 0) fail("frames delivered while out_ready was held low");
 
-    // Drain, then a start that takes engine 0 with sequence number 9
+    // Drain, then a start that takes engine 1 with sequence number 9
     ready_mode = 2;
     ready_percent = 70;
     wait_frames(20000);
@@ -981,11 +1062,233 @@ module ldpc_tb;
     wait_frames(20000);
   endtask
 
+  // OUTPUT STALL
+  // Hard codewords back to back every 4,800 cycles at the full limit. Out_ready falls when
+  // the first codeword can first have finished decoding and stays low for +stall= cycles.
+  // The ninth start comes 600 cycles later, with every other engine decoding, and must take
+  // the first engine while its frame waits in the save area. A stall of more than 5,000
+  // cycles runs on through the first start that needs the first engine again after the
+  // stall. The codewords after the ninth then run one iteration to keep the run short.
+  longint stall_from = -1;
+  longint stall_to = -1;
+  longint stall_offered = -1;
+
+  initial begin
+    wait (stall_from >= 0);
+    wait (cycle >= stall_from);
+    ready_mode = 0;
+    while (cycle < stall_to) begin
+      @(posedge clk);
+      if (stall_offered < 0 && out_valid && !expect_abort) stall_offered = cycle;
+    end
+    ready_mode = 1;
+    $display("stall of %0d cycles from cycle %0d, first frame offered at cycle %0d", stall_to - stall_from, stall_from,
+             stall_offered);
+    if (stall_offered < 0) fail("bench: no frame was offered during the stall");
+  end
+
+  task automatic run_output_stall();
+    int stall = 1000;
+    int starts;
+
+    void'($value$plusargs("stall=%d", stall));
+    starts = stall > 5000 ? 2 * ENGINES + 1 : ENGINES + 1;
+    watchdog_cycles = longint'(ENGINES + 2) * PAIRS + 15 * ITERATION_CYCLES + 3000;
+    if (stall > 5000) watchdog_cycles += longint'(ENGINES) * PAIRS;
+    check_consecutive = 1'b1;
+    post_fill(20);
+    for (int n = 0; n <= ENGINES; n++) post_codeword(hard_case(n));
+    for (int n = ENGINES + 1; n < starts; n++) post_codeword(find_case("limit_hard_1"));
+
+    wait (codewords_started == 2);
+    stall_to = engine_loaded[0] + 15 * ITERATION_CYCLES + longint'(stall);
+    stall_from = engine_loaded[0] + 15 * ITERATION_CYCLES;
+
+    wait (codewords_started == ENGINES + 1 && model_loaded_pairs >= 50);
+    reg_read_check(ADDR_DROPPED, 32'd0, "DROPPED after the start during the stall");
+
+    // A dropped codeword leaves the expected frames out of step, so the run ends here.
+    if (failures > 0) begin
+      $display("BENCH FAIL %0d checks failed", failures);
+      $finish;
+    end
+    if (stall > 5000) begin
+      reg_write_check(ADDR_ITER_LIMIT, 32'd1);
+      wait (codewords_started == starts && model_loaded_pairs >= 50);
+      reg_read_check(ADDR_DROPPED, 32'd0, "DROPPED after the first start that needs engine 0 again");
+      if (frames[$].engine != 3'd0) fail("bench: the last start was not predicted on engine 0");
+    end
+    detector_wait();
+    wait (cycle > stall_to);
+    wait_frames(60000);
+    if (delivered_sequence.size() != starts)
+      fail($sformatf("%0d frames delivered for %0d starts", delivered_sequence.size(), starts));
+  endtask
+
+  // SEQUENCE NUMBERS
+  function automatic void show_sequence();
+    string text = "";
+    foreach (delivered_sequence[i]) text = {text, $sformatf(" %0d", delivered_sequence[i])};
+    $display("delivered sequence numbers:%s", text);
+  endfunction
+
+  // One-iteration codewords with out_ready low. The third is cut short by the fourth. Every
+  // engine then holds a saved frame and a decoded or decoding codeword after sixteen more
+  // loads, so the next start is dropped. Out_ready rises, and one more start is taken. The
+  // delivered sequence numbers must count every start, with gaps at the two lost ones.
+  task automatic run_sequence();
+    logic [15:0] expected [$];
+    int          cut_start = 2;
+    int          drop_start = 2 * ENGINES + 1;
+
+    watchdog_cycles = longint'(2 * ENGINES + 3) * PAIRS + 15000;
+    wait (!expect_abort);
+    ready_mode = 0;
+    reg_write_check(ADDR_ITER_LIMIT, 32'd1);
+    for (int n = 0; n <= drop_start + 1; n++)
+      post_codeword(find_case(n % 2 == 0 ? "limit_easy_1" : "limit_hard_1"), n == cut_start ? 1000 : PAIRS);
+
+    wait (codewords_started == cut_start + 2 && model_loaded_pairs >= 20);
+    reg_read_check(ADDR_TRUNCATED, 32'd1, "TRUNCATED after the early start");
+    reg_read_check(ADDR_DROPPED, 32'd0, "DROPPED after the early start");
+
+    wait (codewords_started == drop_start + 1 && model_loaded_pairs >= 20);
+    if (expected_dropped != 1) fail("bench: the overrun start was not predicted as dropped");
+    reg_read_check(ADDR_STARTED, 32'(drop_start + 1), "STARTED after the overrun");
+    reg_read_check(ADDR_DROPPED, 32'd1, "DROPPED after the overrun");
+    reg_read_check(ADDR_TRUNCATED, 32'd1, "TRUNCATED after the overrun");
+    reg_read_check(ADDR_ENGINE_STATE, model_engine_state(), "ENGINE_STATE with every engine holding two codewords");
+    if (delivered_frames != 0) fail("frames delivered while out_ready was held low");
+    ready_mode = 1;
+
+    detector_wait();
+    wait_frames(20000);
+    for (int n = 0; n <= drop_start + 1; n++)
+      if (n != cut_start && n != drop_start) expected.push_back(16'(n));
+    show_sequence();
+    if (delivered_sequence != expected) fail("delivered sequence numbers do not count every start");
+  endtask
+
+  // REGISTER PORT ACROSS A CORE RESET
+  // The requester is driven here directly, with the job queue idle. A short core reset
+  // first comes before the acknowledge, and the write is carried out after it. It then
+  // comes while reg_req is held after an acknowledged write, with the hold swept over
+  // several cycles. That write must not be repeated, reg_ack must stay 1 until reg_req
+  // falls, and the read raised at once after it must return data that the core read.
+  // Last, a read's reg_rdata must hold through a reset in the same window.
+  task automatic core_pulse(real width_ns);
+    rst_n = 1'b0;
+    #(width_ns);
+    rst_n = 1'b1;
+    model_reset();
+    expect_abort = 1'b1;
+    abort_seen = 1'b0;
+    word_index = 0;
+    frame_errors = 0;
+    crc = '1;
+  endtask
+
+  task automatic request_raise(logic write, logic [15:0] address, logic [31:0] data);
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+  endtask
+
+  task automatic request_ack(output int waited);
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (!reg_ack && waited < 40);
+    if (!reg_ack) begin
+      fail($sformatf("no reg_ack within 40 reg_clk cycles for an access to %h", reg_addr));
+      waited = -1;
+    end
+  endtask
+
+  // reg_ack must fall at the first rising edge that samples reg_req at 0.
+  task automatic request_end();
+    reg_req = 1'b0;
+    @(negedge reg_clk);
+    if (reg_ack) fail("reg_ack still 1 a cycle after reg_req fell");
+    for (int waited = 0; reg_ack && waited < 40; waited++) @(negedge reg_clk);
+  endtask
+
+  task automatic run_register_reset();
+    int waited;
+    logic [31:0] value;
+
+    watchdog_cycles = 20000;
+    reg_wait();
+
+    // Reset before the acknowledge
+    for (int i = 0; i < 2; i++) begin
+      value = 32'(9 + i);
+      @(negedge reg_clk);
+      request_raise(1'b1, ADDR_ITER_LIMIT, value);
+      #(0.3 + 0.9 * i);
+      core_pulse(1.5);
+      for (int rising = 1; rising <= 3; rising++) begin
+        @(posedge reg_clk);
+        #0.1;
+        if (reg_ack) fail($sformatf("reg_ack is 1 at rising edge %0d after the core reset", rising));
+      end
+      request_ack(waited);
+      request_end();
+      note_write(ADDR_ITER_LIMIT, value);
+      reg_read_check(ADDR_ITER_LIMIT, value, "ITER_LIMIT written across a core reset before reg_ack");
+    end
+
+    // Reset while reg_req is held after the acknowledge
+    for (int hold = 1; hold <= 6; hold++) begin
+      value = 32'(1 + hold);
+      reg_write_check(ADDR_ITER_LIMIT, 32'd15);
+      @(negedge reg_clk);
+      request_raise(1'b1, ADDR_ITER_LIMIT, value);
+      request_ack(waited);
+      #(0.3 + 0.25 * hold);
+      core_pulse(1.5);
+      repeat (hold) @(negedge reg_clk);
+      request_end();
+
+      // The next request as soon as reg_ack is seen at 0
+      request_raise(1'b0, ADDR_ID, '0);
+      request_ack(waited);
+      if (waited >= 0 && waited <= 2)
+        fail($sformatf("hold %0d: read acknowledged %0d reg_clk cycles after reg_req rose", hold, waited));
+      if (waited >= 0 && reg_rdata != ID_VALUE)
+        fail($sformatf("hold %0d: ID read after the reset returns %h", hold, reg_rdata));
+      request_end();
+      reg_read_check(ADDR_ITER_LIMIT, 32'd15, $sformatf("hold %0d: ITER_LIMIT after a reset behind reg_ack", hold));
+    end
+
+    // Read data held across the reset
+    for (int hold = 2; hold <= 4; hold += 2) begin
+      reg_write_check(ADDR_CORR_TABLE, 32'h0012_3456);
+      @(negedge reg_clk);
+      request_raise(1'b0, ADDR_CORR_TABLE, '0);
+      request_ack(waited);
+      #(0.3 + 0.25 * hold);
+      core_pulse(1.5);
+      for (int i = 0; i < hold; i++) begin
+        if (reg_ack && reg_rdata != 32'h0012_3456)
+          fail($sformatf("hold %0d: reg_rdata is %h across the core reset", hold, reg_rdata));
+        @(negedge reg_clk);
+      end
+      if (reg_rdata != 32'h0012_3456) fail($sformatf("hold %0d: reg_rdata is %h as reg_req falls", hold, reg_rdata));
+      request_end();
+      reg_read_check(ADDR_CORR_TABLE, {8'd0, CORR_TABLE_RESET}, "CORR_TABLE after a reset behind reg_ack");
+    end
+    check_counters();
+  endtask
+
   // WATCHDOG
   initial begin
     @(posedge clk);
     wait (cycle >= watchdog_cycles);
     $display("BENCH FAIL watchdog expired after %0d cycles in test '%s'", cycle, test_name);
+    show_sequence();
     $finish;
   end
 
@@ -1011,6 +1314,9 @@ module ldpc_tb;
       "registers":    run_registers();
       "backpressure": run_backpressure();
       "core_reset":   run_core_reset();
+      "output_stall": run_output_stall();
+      "sequence":     run_sequence();
+      "register_reset": run_register_reset();
       default:        fail({"unknown test '", test_name, "'"});
     endcase
     finish_run();
