@@ -11,7 +11,8 @@ export LEVEL NUM_THREADS PYTHON
 
 ROLE       := $(if $(filter ldpc_top,$(LEVEL)),top,engine)
 OUT        := build/flow/$(LEVEL)
-ENGINE_OUT := build/flow/ldpc_engine
+ENGINE_OUT ?= build/flow/ldpc_engine
+export ENGINE_OUT
 CELLS      := build/cells/dont_use.txt build/cells/approved_cells.txt build/cells/clock_cells.txt
 
 export RTL_FILES := $(shell $(PYTHON) flow/rtl_files.py $(LEVEL))
@@ -26,7 +27,7 @@ SYNTH_IN    := $(RTL_FILES) $(CELLS) flow/synth.tcl flow/settings.tcl
 FLOORPLAN_IN = $(OUT)/1_synth.v $(COMMON) flow/$(ROLE)_floorplan.tcl
 PDN_IN       = $(OUT)/2_floorplan.odb $(COMMON) flow/$(ROLE)_pdn.tcl
 GPL_IN       = $(OUT)/3_pdn.odb $(COMMON) $(CELLS) $(SDC_FILE) $(SDC_DRIVER_FILE) flow/global_place.tcl flow/scan.tcl
-PLACE_IN     = $(OUT)/4_1_gpl.odb $(COMMON) $(CELLS) $(SDC_FILE) $(SDC_DRIVER_FILE) flow/detail_place.tcl
+PLACE_IN     = $(OUT)/4_1_gpl.odb $(COMMON) $(CELLS) $(SDC_FILE) $(SDC_DRIVER_FILE) flow/detail_place.tcl flow/face_buffers.tcl
 
 ifeq ($(ROLE),top)
 FLOORPLAN_IN += $(ENGINE_OUT)/abstract/ldpc_engine.lef
@@ -123,6 +124,35 @@ check-floorplan:
 	  || (tail -20 $(OUT)/logs/floorplan_facts.log; exit 1)
 	$(PYTHON) flow/check_floorplan.py $(OUT)/reports/floorplan_facts.json
 
+# FLAT TIMING
+# Both netlists linked flat, the engine's SPEF read under each of its eight copies, setup at SS and hold at FF
+# in both modes. Slack is reported, not judged. NO_SPEF=1 times netlists that have no SPEF yet, such as the
+# placed ones. FLAT_TOP_NETLIST takes TOP_NETLIST only from the command line or the environment, since the
+# four-state check below gives it a placed default.
+STA              ?= sta
+ENGINE_NETLIST   ?= $(ENGINE_OUT)/6_final.v
+FLAT_TOP_NETLIST := $(or $(TOP_NETLIST),build/flow/ldpc_top/6_final.v)
+ENGINE_SPEF      ?= $(ENGINE_NETLIST:.v=.spef)
+TOP_SPEF         ?= $(FLAT_TOP_NETLIST:.v=.spef)
+NO_SPEF          ?= 0
+FLAT_OUT         := build/flow/flat_timing
+FLAT_RUNS        := $(addprefix flat-timing-,func-SS func-FF shift-SS shift-FF)
+
+.PHONY: flat-timing $(FLAT_RUNS)
+flat-timing: $(FLAT_RUNS)
+	$(PYTHON) flow/flat_timing.py $(FLAT_OUT)
+
+$(FLAT_RUNS): flat-timing-%:
+	@mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
+	run=$(FLAT_OUT)/$${mode}_$$(echo $$corner | tr A-Z a-z); \
+	rm -rf $$run $$run.log $(FLAT_OUT)/summary.txt; mkdir -p $$run; \
+	echo "flat timing $$mode $$corner: $(ENGINE_NETLIST) in $(FLAT_TOP_NETLIST), log $$run.log"; \
+	SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_OUT) ENGINE_NETLIST=$(ENGINE_NETLIST) \
+	  TOP_NETLIST=$(FLAT_TOP_NETLIST) ENGINE_SPEF=$(ENGINE_SPEF) TOP_SPEF=$(TOP_SPEF) NO_SPEF=$(NO_SPEF) \
+	  $(STA) -no_init -no_splash -threads 1 -exit flow/flat_timing.tcl > $$run.log 2>&1 \
+	  || { tail -20 $$run.log; exit 1; }; \
+	grep -i "parasitics are absent" $$run.log || true
+
 # SCAN AND RESET SIMULATION
 # At the top, chains 0 to 7 run through the engines, which are simulated as
 # their reported chains. The engine's own run checks its netlist against them.
@@ -166,7 +196,7 @@ ci-model:
 
 ci-function:
 	signoff run signoff/ldpc_engine.toml --only lock,design,bench -j 4 --out build/signoff/ci_engine_function
-	signoff run signoff/ldpc_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_function
+	signoff run signoff/ldpc_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_function
 
 ci-flow:
 	$(MAKE) ci-place

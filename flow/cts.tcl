@@ -41,7 +41,7 @@ if {$step eq "tree"} {
     -sink_clustering_enable
   repair_clock_nets
   restore_approved_cells
-  detailed_placement
+  legalize
   check_placement -verbose
 
   set_propagated_clock [all_clocks]
@@ -144,6 +144,11 @@ proc clock_pin_arrival {macro} {
 
 # The buffer stands just outside the macro's halo, level with its clock pin.
 # Its delay and wire are taken as 30 ps at first, and then as measured.
+# Beside an upper bank in an inner column that spot lies under the band's
+# placement blockage. The buffer goes just below it instead, so that its
+# arrival is measured where it will stay.
+set blockages [lmap blockage [$block getBlockages] {$blockage getBBox}]
+set buffer_height [[$db findMaster $macro_buffer] getHeight]
 set branches {}
 set index 0
 foreach {macro pins} $macro_clock_pins {
@@ -151,16 +156,22 @@ foreach {macro pins} $macro_clock_pins {
   set box [$macro getBBox]
   set outward [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? -1 : 1}]
   set x [expr {$pin_x + $outward * [dbu [expr {$macro_halo + 1.0}]]}]
+  set y $pin_y
+  foreach area $blockages {
+    if {$x >= [$area xMin] && $x < [$area xMax] && $y + $buffer_height > [$area yMin]} {
+      set y [expr {[$area yMin] - $buffer_height}]
+    }
+  }
   set buffer [odb::dbInst_create $block [$db findMaster $macro_buffer] macro_clock_buffer_$index]
-  $buffer setLocation $x $pin_y
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set branch_net [odb::dbNet_create $block macro_clock_$index]
   $branch_net setSigType CLOCK
   [$buffer findITerm Y] connect $branch_net
   foreach pin $pins { $pin connect $branch_net }
-  set tap [best_tap $taps $x $pin_y [expr {$target - 30.0}]]
+  set tap [best_tap $taps $x $y [expr {$target - 30.0}]]
   place_branch $buffer $tap
-  dict set branches $macro [list $buffer $x $pin_y $tap]
+  dict set branches $macro [list $buffer $x $y $tap]
   incr index
 }
 global_connect
@@ -203,7 +214,7 @@ close $file
 set hold_margin 6.0
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -6,13 +6,22 @@ read_timing_views
 set_thread_count $threads
 setup_timing
 
+# The cells that global placement left under the blockages are moved out
+# first, so that repair sees them where they will stay.
+legalize
+
+if {$level eq "ldpc_engine"} {
+  source flow/face_buffers.tcl
+  insert_face_buffers BUFx4_ASAP7_75t_R
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_last_gasp
 
 # DETAILED PLACEMENT
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 global_connect

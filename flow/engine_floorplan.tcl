@@ -2,6 +2,7 @@ source flow/settings.tcl
 source flow/open.tcl
 
 read_physical_views
+read_timing_views
 read_verilog $out_dir/1_synth.v
 link_design $level
 
@@ -89,10 +90,6 @@ foreach lower {0 1} upper {2 3} side {0 1} orient {MY R0} {
 }
 foreach inst [find_insts fake*] { $inst setPlacementStatus FIRM }
 
-# ROWS AND TAPS
-tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
-
 # TOP BUS BAND
 # The top runs its buses on M6 along the engine edge that faces the central
 # channel. The band is grown from that edge until the M6 tracks that the power
@@ -126,8 +123,58 @@ while {$free < $needed} {
 set band_bottom [snap [expr {$m6_track_offset + ($track + 1) * $m6_track_pitch}] $y_grid]
 set band_height [expr {$die_height - $band_bottom}]
 set block [ord::get_db_block]
-odb::dbObstruction_create $block [[$db getTech] findLayer M6] 0 [dbu $band_bottom] [dbu $die_width] [dbu $die_height]
+set band [odb::dbObstruction_create $block [[$db getTech] findLayer M6] 0 [dbu $band_bottom] [dbu $die_width] [dbu $die_height]]
 puts [format "M6 tracks %d, free in band %d, band %.3f um from y = %.3f" $track_count $free $band_height $band_bottom]
+
+# INNER COLUMNS IN THE BAND
+# The upper SRAMs block M1 to M4 and the band blocks M6, so no horizontal layer
+# crosses an SRAM pair there, and logic in an inner column inside the band
+# overflows M2 and M4 over the pairs. Those parts of the inner columns get
+# hard placement blockages. The outer columns stay open for the disp_ and
+# ret_ pins and the bank interfaces.
+set band_box [$band getBBox]
+set upper_edges {}
+foreach inst [find_insts fakeram_256x128 *] {
+  set box [$inst getBBox]
+  if {[$box yMax] > [$band_box yMin]} { lappend upper_edges [list [$box xMin] [$box xMax]] }
+}
+set upper_edges [lsort -integer -index 0 $upper_edges]
+foreach west [lrange $upper_edges 0 end-1] east [lrange $upper_edges 1 end] {
+  set gap_left [lindex $west 1]
+  set gap_right [lindex $east 0]
+  if {$gap_right - $gap_left < [dbu $sram_width]} { continue }   ;# back to back
+  odb::dbBlockage_create $block $gap_left [$band_box yMin] $gap_right [dbu $core_top]
+  puts [format "placement blockage %.3f to %.3f um, y from %.3f um" [um $gap_left] [um $gap_right] [um [$band_box yMin]]]
+}
+
+# TIE CELLS
+# Synthesis leaves one tie cell for the spare write-data bits of all eight
+# message banks, so every load gets a tie cell of its own.
+repair_tie_fanout -separation 0 TIELOx1_ASAP7_75t_R/L
+repair_tie_fanout -separation 0 TIEHIx1_ASAP7_75t_R/H
+
+# The new tie cells stand at their loads and are left to global placement,
+# since the grid check counts placed cells off the rows as unconnected.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus NONE }
+}
+
+# ROWS AND TAPS
+# tapcell ignores placement blockages, so the row segments under them are
+# removed first. Taps and endcaps left there fail the placement check.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {[$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax] && [$box yMin] >= [$area yMin]} {
+      odb::dbRow_destroy $row
+      break
+    }
+  }
+}
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
 # Dispatch enters on the west edge and return leaves on the east edge, both

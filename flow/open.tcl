@@ -67,3 +67,15 @@ proc find_insts {master_pattern {name_pattern *}} {
 proc um {dbu} { return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}] }
 proc dbu {um} { return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}] }
 proc snap {value grid} { return [expr {round(floor($value / $grid + 1e-6) * $grid * 1000) / 1000.0}] }
+
+# LEGALIZATION
+# Global placement and repair leave some cells deep under the engine's band
+# blockages, further from a legal site than the placer's default reach of 100
+# rows (27 um). The vertical reach is raised to the tallest blockage.
+proc legalize {} {
+  set reach 27
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    set reach [expr {max($reach, int(ceil([um [[$blockage getBBox] getDY]])) + 1)}]
+  }
+  detailed_placement -max_displacement [list 27 $reach]
+}

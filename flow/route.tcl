@@ -5,6 +5,7 @@ source flow/backend.tcl
 set step $::env(ROUTE_STEP)
 set hold_margin 6.0
 set setup_gate -20.0                ;# worst SS setup at global route that detailed routing starts from
+if {[info exists ::env(ROUTE_SETUP_GATE_PS)]} { set setup_gate $::env(ROUTE_SETUP_GATE_PS) }
 
 # GLOBAL ROUTE
 if {$step eq "global"} {
@@ -15,17 +16,23 @@ if {$step eq "global"} {
   # The M6 obstruction over the top's bus band stays in the database, and the
   # router reads it as a blockage in both steps.
   set_routing_layers -signal M2-$engine_top_layer -clock M4-$engine_top_layer
-  set_global_routing_layer_adjustment M2-$engine_top_layer 0.25
+  # The last overflow sat in the pockets between the upper and lower SRAM rows,
+  # where only horizontal layers and M5 leave. A 15% reserve, not 25%, lets
+  # them out and still leaves the detailed router room.
+  set_global_routing_layer_adjustment M2-$engine_top_layer 0.15
   global_route -congestion_report_file $out_dir/reports/5_grt_congestion.rpt -verbose
 
   # REPAIR
+  # Incremental routing stopped with GRT-0229 (an edge usage of 65535) as soon
+  # as setup repair removed buffers, so removal is left out. Routing the whole
+  # design again after the repair instead cost 50 ps of the repaired setup.
   estimate_parasitics -global_routing
   report_stage 5_grt_before_repair
   global_route -start_incremental
   repair_design
-  repair_timing -setup -repair_tns 100
+  repair_timing -setup -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_margin
-  detailed_placement
+  legalize
   check_placement -verbose
   global_connect
   global_route -end_incremental -congestion_report_file $out_dir/reports/5_grt_congestion_repair.rpt
@@ -50,8 +57,8 @@ if {[dict get $figures setup_wns_ps] < $setup_gate} {
   error "global route missed setup by [dict get $figures setup_wns_ps] ps, beyond the $setup_gate ps gate"
 }
 
-detailed_route -output_drc $out_dir/reports/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $engine_top_layer \
-  -verbose 1
+set_routing_layers -signal M2-$engine_top_layer -clock M4-$engine_top_layer
+detailed_route -output_drc $out_dir/reports/5_route_drc.rpt -verbose 1
 
 # ASAP7's technology LEF has no antenna rules, so the check finds nothing to repair.
 check_antennas -report_file $out_dir/reports/5_antenna.txt

@@ -29,7 +29,7 @@ set cell_lefs [list $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/asap7sc7p5
                  $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
 
 # The engine is a hard macro at the top, seen through its own abstract and SS timing model.
-set engine_abstract build/flow/ldpc_engine/abstract
+set engine_abstract [expr {[info exists ::env(ENGINE_OUT)] ? $::env(ENGINE_OUT) : "build/flow/ldpc_engine"}]/abstract
 if {$level eq "ldpc_top"} {
   set macro_masters {ldpc_engine}
   set macro_libs [list $engine_abstract/ldpc_engine_ss.lib]
