@@ -10,7 +10,8 @@ export TMPDIR    := /tmp
 export LEVEL NUM_THREADS PYTHON
 
 ROLE       := $(if $(filter ldpc_top,$(LEVEL)),top,engine)
-OUT        := build/flow/$(LEVEL)
+OUT        ?= build/flow/$(LEVEL)
+export FLOW_OUT := $(OUT)
 ENGINE_OUT ?= build/flow/ldpc_engine
 export ENGINE_OUT
 CELLS      := build/cells/dont_use.txt build/cells/approved_cells.txt build/cells/clock_cells.txt

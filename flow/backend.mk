@@ -6,6 +6,18 @@ GDS_LEFS    := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(wildcard $(ASAP7)/lef/asa
                $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeregfile_64x64.lef
 ABSTRACT    := $(ENGINE_OUT)/abstract
 
+# The top has stage scripts of its own, takes the engine's views from
+# ENGINE_OUT and merges the engine's layout into its GDS. Until the routed
+# engine exists, the engine cell stays empty in the top's GDS.
+stage       = flow/$(if $(filter top,$(ROLE)),top_)$(1).tcl
+GDS_EMPTY   := fake.*
+ifeq ($(ROLE),top)
+BACKEND     += constraints/ldpc_top_func.sdc flow/top_backend.tcl flow/scan.tcl $(ABSTRACT)/ldpc_engine.lef $(wildcard $(ABSTRACT)/ldpc_engine_*.lib)
+GDS_LEFS    += $(abspath $(ABSTRACT)/ldpc_engine.lef)
+MACRO_GDS   := $(wildcard $(ENGINE_OUT)/6_final.gds)
+GDS_EMPTY   := fake.*$(if $(MACRO_GDS),,|ldpc_engine)
+endif
+
 .PHONY: tree cts grt route final gds views cell-report backend
 
 backend: final gds views cell-report
@@ -14,49 +26,49 @@ backend: final gds views cell-report
 # The tree is built with SS alone, and the macro branch and the repairs follow
 # in a session with both corners.
 tree: $(OUT)/5_1_tree.odb
-$(OUT)/.tree.sha: $(OUT)/4_2_place.odb $(BACKEND) flow/cts.tcl FORCE
+$(OUT)/.tree.sha: $(OUT)/4_2_place.odb $(BACKEND) $(call stage,cts) FORCE
 	$(stamp)
 $(OUT)/5_1_tree.odb: $(OUT)/.tree.sha
-	CTS_STEP=tree $(call openroad,flow/cts.tcl,5_1_tree)
+	CTS_STEP=tree $(call openroad,$(call stage,cts),5_1_tree)
 
 cts: $(OUT)/5_2_cts.odb
-$(OUT)/5_2_cts.odb: $(OUT)/5_1_tree.odb $(BACKEND) flow/cts.tcl
-	CTS_STEP=repair $(call openroad,flow/cts.tcl,5_2_cts)
+$(OUT)/5_2_cts.odb: $(OUT)/5_1_tree.odb $(BACKEND) $(call stage,cts)
+	CTS_STEP=repair $(call openroad,$(call stage,cts),5_2_cts)
 	@head -10 $(OUT)/reports/5_cts_timing.txt
 
 # ROUTING
 # Detailed routing starts only from a global route without overflow, and the
 # route step stops there otherwise.
 grt: $(OUT)/5_3_grt.odb
-$(OUT)/.grt.sha: $(OUT)/5_2_cts.odb $(BACKEND) flow/route.tcl FORCE
+$(OUT)/.grt.sha: $(OUT)/5_2_cts.odb $(BACKEND) $(call stage,route) FORCE
 	$(stamp)
 $(OUT)/5_3_grt.odb: $(OUT)/.grt.sha
-	ROUTE_STEP=global NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit flow/route.tcl \
+	ROUTE_STEP=global NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit $(call stage,route) \
 	  > $(OUT)/logs/5_3_grt.log 2>&1 || (tail -20 $(OUT)/logs/5_3_grt.log; exit 1)
 	@head -11 $(OUT)/reports/5_grt_timing.txt
 
 route: $(OUT)/5_4_route.odb
-$(OUT)/5_4_route.odb: $(OUT)/5_3_grt.odb flow/route.tcl
-	ROUTE_STEP=detail NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit flow/route.tcl \
+$(OUT)/5_4_route.odb: $(OUT)/5_3_grt.odb $(call stage,route)
+	ROUTE_STEP=detail NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit $(call stage,route) \
 	  > $(OUT)/logs/5_4_route.log 2>&1 || (tail -20 $(OUT)/logs/5_4_route.log; exit 1)
 	@tail -3 $(OUT)/reports/5_route_drc.txt
 
 # FILL AND FINAL FILES
 final: $(OUT)/6_final.odb
-$(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v $(OUT)/6_final.spef &: $(OUT)/5_4_route.odb flow/finish.tcl
-	$(call openroad,flow/finish.tcl,6_final)
+$(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v $(OUT)/6_final.spef &: $(OUT)/5_4_route.odb $(call stage,finish)
+	$(call openroad,$(call stage,finish),6_final)
 	@head -11 $(OUT)/reports/6_final_timing.txt
 
 # The technology file names its LEFs relative to the DEF's folder, so the DEF
 # is given by its real path, or the GDS loses its vias with only a warning.
 # Neither macro has a layout in the kit, and both stay empty cells.
 gds: $(OUT)/6_final.gds
-$(OUT)/6_final.gds: $(OUT)/6_final.def
+$(OUT)/6_final.gds: $(OUT)/6_final.def $(MACRO_GDS)
 	@mkdir -p $(OUT)/objects
 	$(KLAYOUT_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
 	  --output $(OUT)/objects/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(realpath $(OUT))
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(realpath $(OUT))/6_final.def \
-	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(OUT)/objects/klayout.lyt \
+	GDS_ALLOW_EMPTY='$(GDS_EMPTY)' klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(realpath $(OUT))/6_final.def \
+	  -rd in_files="$(CELL_GDS) $(MACRO_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(OUT)/objects/klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(OUT)/logs/6_gds.log 2>&1 \
 	  || (tail -20 $(OUT)/logs/6_gds.log; exit 1)
 	@! grep -i "warning.*via\|error" $(OUT)/logs/6_gds.log

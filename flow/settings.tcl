@@ -3,7 +3,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set lef_dir $platform_dir/lef
 set level $::env(LEVEL)
-set out_dir build/flow/$level
+set out_dir [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow/$level"}]
 set threads $::env(NUM_THREADS)
 
 # LIBRARIES

@@ -25,9 +25,11 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ENGINES
-# Via stacks drop from the M9 straps onto the engines' M6 straps.
+# Via stacks drop from the M9 straps onto the engines' M6 straps. One cut
+# pitch serves the whole stack, so it takes the 0.114 um that V8 needs, which
+# also keeps V6 and V7 above their spacing.
 define_pdn_grid -name engines -macro -cells ldpc_engine -halo "$macro_halo $macro_halo $macro_halo $macro_halo"
-add_pdn_connect -grid engines -layers {M6 M9} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid engines -layers {M6 M9} -cut_pitch {0.114 0.114}
 
 pdngen
 

@@ -1,0 +1,141 @@
+# ENGINE VIEWS
+# The routed engine brings a view for each corner. The placed engine has only
+# its SS view, which then stands in at FF as well.
+# A view written with an ideal clock comes from the placed engine, whose clk
+# pin still carries the whole unbuffered clock net (over 900 fF). The routed
+# engine's root buffer replaces that load, so the top reads a copy of such a
+# view with the pin at 5 fF, or the tree and every repair size for a load that
+# the engine will not have.
+proc engine_view {corner} {
+  global engine_abstract out_dir
+  set view $engine_abstract/ldpc_engine_$corner.lib
+  if {![file exists $view]} {
+    puts "no $corner view of the engine, its SS view stands in"
+    set view $engine_abstract/ldpc_engine_ss.lib
+  }
+  if {[engine_insertion_delay $view] > 0.0} { return $view }
+  set text [read [open $view]]
+  if {![regsub {(pin\("clk"\)\s*\{\s*direction : input;\s*clock : true;\s*capacitance : )[0-9.]+} $text {\15.0} text]} {
+    error "no clk pin capacitance in $view"
+  }
+  file mkdir $out_dir/objects
+  set copy $out_dir/objects/ldpc_engine_${corner}_placed.lib
+  set file [open $copy w]
+  puts -nonewline $file $text
+  close $file
+  return $copy
+}
+
+proc read_top_slow_view {} {
+  global libs
+  suppress_message STA 1212
+  foreach lib [concat $libs(SS) [engine_view ss]] { read_liberty $lib }
+}
+
+# The engine's registers see the clock this long after its clk pin, taken as
+# the mean of the view's shortest and longest clock tree path. A view written
+# with an ideal clock has a shortest path of 0 and no latency in its arcs, so
+# the engine then counts as a register.
+proc engine_insertion_delay {view} {
+  set text [read [open $view]]
+  if {![regexp {pin\("?clk"?\)\s*\{(.*?)\n    \}} $text -> clock_pin]} { error "no clk pin in $view" }
+  set paths {}
+  foreach role {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"} $role]
+    if {![regexp $pattern $clock_pin -> value]} { return 0.0 }
+    dict set paths $role $value
+  }
+  if {[dict get $paths min] <= 0.0} { return 0.0 }
+  return [expr {([dict get $paths min] + [dict get $paths max]) / 2}]
+}
+
+# CORNERS
+# SS carries setup and FF hold. The SDC is read while only the SS views are
+# loaded, as at the engine.
+proc read_top_views {} {
+  global libs
+  suppress_message STA 1212
+  suppress_message STA 1111
+  suppress_message STA 1140
+  define_corners ss ff
+  foreach lib [concat $libs(SS) [engine_view ss]] { read_liberty -corner ss $lib }
+  read_constraints_after_tree
+  foreach lib [concat $libs(FF) [engine_view ff]] { read_liberty -corner ff $lib }
+  set_wire_parasitics
+  set_dont_use [dont_use_cells]
+  set_max_fanout 24 [current_design]
+  set_routing_layers -signal M2-$::top_top_layer -clock M4-$::top_top_layer
+}
+
+# CLOCK BALANCE
+# Each engine's clk pin against the top's registers, at SS. The engine's
+# registers lag its pin by the insertion delay that its view carries.
+proc report_engine_clocks {file_name insertion} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match SDFH* $master] && ![string match DFF* $master]} { continue }
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set file [open $file_name w]
+  puts $file [format "top registers: %d, mean clock arrival at SS %.1f ps" [llength $arrivals] $mean]
+  puts $file [format "engine insertion delay from its view: %.1f ps" $insertion]
+  puts $file [format "%-24s %10s %12s %10s" engine clk_pin_ps registers_ps offset_ps]
+  set worst 0.0
+  foreach inst [find_insts ldpc_engine] {
+    set name [$inst getName]
+    set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+    set registers [expr {$arrival + $insertion}]
+    set offset [expr {$registers - $mean}]
+    set worst [expr {max($worst, abs($offset))}]
+    puts $file [format "%-24s %10.1f %12.1f %10.1f" $name $arrival $registers $offset]
+  }
+  close $file
+  return [list $mean $worst]
+}
+
+# ROOT TREE TAPS
+# The outputs of the buffers between the clock port and the clock gates.
+proc root_tree_taps {net} {
+  set taps {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    if {![string match {BUF*} [[$inst getMaster] getName]]} { continue }
+    set output [$inst findITerm Y]
+    # Dummy loads of the tree builder drive nothing.
+    if {[$output getNet] eq "NULL"} { continue }
+    lappend taps $output
+    lappend taps {*}[root_tree_taps [$output getNet]]
+  }
+  return $taps
+}
+
+proc pin_arrival {iterm} {
+  set inst [$iterm getInst]
+  return [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+# A tap costs its arrival error plus 0.3 ps for every micron of wire beyond
+# 15 um, since a long unbuffered branch adds more delay than the tap saves.
+proc best_tap {taps x y wanted} {
+  set best {}
+  set best_cost 1e9
+  foreach tap $taps {
+    lassign [$tap getAvgXY] found tap_x tap_y
+    set far [expr {max(0.0, [um [expr {abs($tap_x - $x) + abs($tap_y - $y)}]] - 15.0)}]
+    set cost [expr {abs([pin_arrival $tap] - $wanted) + 0.3 * $far}]
+    if {$cost < $best_cost} {
+      set best $tap
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+proc hang_branch {buffer tap} {
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} { $input disconnect }
+  $input connect [$tap getNet]
+}

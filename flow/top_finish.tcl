@@ -1,0 +1,30 @@
+source flow/settings.tcl
+source flow/open.tcl
+source flow/backend.tcl
+source flow/top_backend.tcl
+
+read_db $out_dir/5_4_route.odb
+set_thread_count $threads
+
+# FILL
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+check_placement -verbose
+global_connect
+
+# FINAL FILES
+# They are written ahead of extraction, which drops the router's patches.
+write_db $out_dir/6_final.odb
+write_def $out_dir/6_final.def
+write_verilog $out_dir/6_final.v
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/6_final.spef
+
+read_top_views
+read_spef -corner ss $out_dir/6_final.spef
+read_spef -corner ff $out_dir/6_final.spef
+report_stage 6_final
+lassign [report_engine_clocks $out_dir/reports/6_engine_clock.txt [engine_insertion_delay [engine_view ss]]] mean worst
+puts [format "top registers' mean clock arrival %.1f ps, engines' registers within %.1f ps of it" $mean $worst]

@@ -1,0 +1,69 @@
+source flow/settings.tcl
+source flow/open.tcl
+source flow/backend.tcl
+source flow/top_backend.tcl
+
+set step $::env(ROUTE_STEP)
+set hold_margin 6.0
+set setup_gate -20.0                ;# worst SS setup at global route that detailed routing starts from
+
+# GLOBAL ROUTE
+# Signals use M2 to M7. The engines block M1 to M5 and M6 outside their bus
+# bands by their abstract's obstructions, so the buses cross them on M6 in the
+# bands and on M7 anywhere.
+if {$step eq "global"} {
+  read_db $out_dir/5_2_cts.odb
+  set_thread_count $threads
+  read_top_views
+
+  set_global_routing_layer_adjustment M2-$top_top_layer 0.25
+  global_route -congestion_report_file $out_dir/reports/5_grt_congestion.rpt -verbose
+
+  # REPAIR
+  # The incremental router stops with GRT-0229 (an edge usage of 65535) on
+  # this die, so the repairs work from the first route's parasitics, and the
+  # whole design is routed again after them, which takes under a minute.
+  estimate_parasitics -global_routing
+  report_stage 5_grt_before_repair
+  repair_design
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin
+  legalize
+  check_placement -verbose
+  global_connect
+  global_route -congestion_report_file $out_dir/reports/5_grt_congestion_repair.rpt
+
+  # REPORTS
+  estimate_parasitics -global_routing
+  report_stage 5_grt
+  write_db $out_dir/5_3_grt.odb
+  exit
+}
+
+# DETAILED ROUTE
+read_db $out_dir/5_3_grt.odb
+set_thread_count $threads
+set figures [dict create]
+foreach line [split [read [open $out_dir/reports/5_grt_timing.txt]] "\n"] {
+  if {[llength $line] == 2 && [string is double -strict [lindex $line 1]]} { dict set figures {*}$line }
+}
+if {[dict get $figures setup_wns_ps] < $setup_gate} {
+  error "global route missed setup by [dict get $figures setup_wns_ps] ps, beyond the $setup_gate ps gate"
+}
+
+set_routing_layers -signal M2-$top_top_layer -clock M4-$top_top_layer
+detailed_route -output_drc $out_dir/reports/5_route_drc.rpt -verbose 1
+
+# ASAP7's technology LEF has no antenna rules, so the check finds nothing to repair.
+check_antennas -report_file $out_dir/reports/5_antenna.txt
+
+set markers 0
+if {[file exists $out_dir/reports/5_route_drc.rpt]} {
+  foreach line [split [read [open $out_dir/reports/5_route_drc.rpt]] "\n"] {
+    if {[string match "violation type*" $line]} { incr markers }
+  }
+}
+set file [open $out_dir/reports/5_route_drc.txt w]
+puts $file "router_violations $markers"
+close $file
+write_db $out_dir/5_4_route.odb
