@@ -907,8 +907,11 @@ module ldpc_tb;
     reg_read_check(ADDR_CORR_TABLE, 32'h0025_26E5, "CORR_TABLE written 2526e5 at 0x000A");
 
     // Configuration changes during the loads
-    post_codeword(find_case("table_1"));
+    // The oversized table goes with the second codeword, so that its long decode, which
+    // never converges, runs on engine 1.
+    reg_write_check(ADDR_CORR_TABLE, 32'h0000_0000);
     post_codeword(find_case("table_0"));
+    post_codeword(find_case("table_1"));
     post_codeword(find_case("limit_hard_1"));
     post_codeword(find_case("limit_easy_1"));
     post_codeword(find_case("easy_0"));
@@ -918,7 +921,7 @@ module ldpc_tb;
     post_codeword(find_case("table_0_default"));
 
     wait (codewords_started == 1 && model_loaded_pairs >= 1000);
-    reg_write_check(ADDR_CORR_TABLE, 32'h0000_0000);
+    reg_write_check(ADDR_CORR_TABLE, {8'd0, LARGE_TABLE});
     wait (codewords_started == 2 && model_loaded_pairs >= 2500);
     reg_write_check(ADDR_CORR_TABLE, {8'd0, CORR_TABLE_RESET});
     reg_write_check(ADDR_ITER_LIMIT, 32'd1);
@@ -1068,7 +1071,10 @@ module ldpc_tb;
   // The ninth start comes 600 cycles later, with every other engine decoding, and must take
   // the first engine while its frame waits in the save area. A stall of more than 5,000
   // cycles runs on through the first start that needs the first engine again after the
-  // stall. The codewords after the ninth then run one iteration to keep the run short.
+  // stall. The codewords after the ninth then run one iteration to keep the run short,
+  // except the twelfth, which engine 3 takes. It runs the full limit, so that the engine sends
+  // its first frame while it decodes, and the read-back restarts in each layer gap with
+  // a full set of credits.
   longint stall_from = -1;
   longint stall_to = -1;
   longint stall_offered = -1;
@@ -1098,7 +1104,8 @@ module ldpc_tb;
     check_consecutive = 1'b1;
     post_fill(20);
     for (int n = 0; n <= ENGINES; n++) post_codeword(hard_case(n));
-    for (int n = ENGINES + 1; n < starts; n++) post_codeword(find_case("limit_hard_1"));
+    for (int n = ENGINES + 1; n < starts; n++)
+      post_codeword(n == ENGINES + 3 ? hard_case(n) : find_case("limit_hard_1"));
 
     wait (codewords_started == 2);
     stall_to = engine_loaded[0] + 15 * ITERATION_CYCLES + longint'(stall);
@@ -1113,6 +1120,11 @@ module ldpc_tb;
       $finish;
     end
     if (stall > 5000) begin
+      reg_write_check(ADDR_ITER_LIMIT, 32'd1);
+      wait (codewords_started == ENGINES + 3 && model_loaded_pairs >= 50);
+      reg_write_check(ADDR_ITER_LIMIT, 32'd15);
+      wait (codewords_started == ENGINES + 4 && model_loaded_pairs >= 50);
+      if (frames[$].engine != 3'd3) fail("bench: the full-limit start was not predicted on engine 3");
       reg_write_check(ADDR_ITER_LIMIT, 32'd1);
       wait (codewords_started == starts && model_loaded_pairs >= 50);
       reg_read_check(ADDR_DROPPED, 32'd0, "DROPPED after the first start that needs engine 0 again");
