@@ -49,7 +49,7 @@ endef
 
 .DELETE_ON_ERROR:
 
-.PHONY: all cells synth floorplan pdn gpl place abstract ci-place check-placed check-floorplan scan-shift four-state pictures clean FORCE
+.PHONY: all cells synth floorplan pdn gpl place abstract ci-place check-placed check-floorplan scan-shift four-state pictures layout-picture clean FORCE
 all: place
 
 # CELL LISTS
@@ -173,6 +173,10 @@ pictures: $(OUT)/4_2_place.odb
 	@mkdir -p doc/pictures
 	$(KLAYOUT_PYTHON) flow/pictures.py $(OUT)/4_2_place.def doc/pictures/$(LEVEL)_place.png \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(REPORT_LEFS)
+
+layout-picture: $(OUT)/6_final.gds
+	@mkdir -p doc/pictures
+	$(KLAYOUT_PYTHON) flow/layout_picture.py $< doc/pictures/$(LEVEL)_layout.png
 
 clean:
 	rm -rf $(OUT)

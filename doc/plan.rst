@@ -527,11 +527,10 @@ on M5 and M6.
    * - block die, 4 engine columns and channels by 2 rows and the channel
      - about 866 x 430 um
 
-The outline is fixed at RTL freeze from the measured cell area. The trial
-netlist gave an engine of 209.95 x 198.72 um (53.5% utilization with 4,173
-um2 of placed cells) with an 82.1 um band, which leaves 1,054 of its 3,105 M6
-tracks (33.9%) free, and a die of 877.8 x 438.5 um with 10.4 um channels
-between engine columns and a 32.4 um central channel.
+The outline is fixed at RTL freeze from the measured cell area (section RTL
+freeze). The trial netlist had given an engine of 209.95 x 198.72 um and a die
+of 877.8 x 438.5 um. The frozen RTL gives 210.384 x 198.720 um with the same
+82.1 um band, which leaves 1,054 of its 3,105 M6 tracks (33.9%) free.
 
 Power
 -----
@@ -572,3 +571,30 @@ testbench is written from this note and the interface note. Its sustained run
 sends codewords back to back at 4,800 cycles, every one at the full iteration
 limit, and reports the codeword interval and the lost codewords. The engine is
 tested where it stands, inside the top.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ab87280 (the decision save area, the 16-entry
+dispatch queue and the register acknowledge held across a core reset). Any
+later RTL change needs a reason from a report, a review finding or a failing
+test, named in its commit.
+
+The outline follows from the engine at 53% utilization ((cells + macros) /
+core) with that RTL.
+
+.. list-table:: Block outline
+   :header-rows: 1
+
+   * - item
+     - size
+   * - engine
+     - 210.384 x 198.720 um
+   * - die, a 2:1 rectangle
+     - 881.280 x 440.640 um
+   * - die area
+     - 0.3883 mm2
+   * - channels between engine columns
+     - 10.368 um
+   * - central channel
+     - 34.560 um

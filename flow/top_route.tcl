@@ -6,6 +6,7 @@ source flow/top_backend.tcl
 set step $::env(ROUTE_STEP)
 set hold_margin 6.0
 set setup_gate -20.0                ;# worst SS setup at global route that detailed routing starts from
+if {[info exists ::env(ROUTE_SETUP_GATE_PS)]} { set setup_gate $::env(ROUTE_SETUP_GATE_PS) }
 
 # GLOBAL ROUTE
 # Signals use M2 to M7. The engines block M1 to M5 and M6 outside their bus
