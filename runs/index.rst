@@ -130,6 +130,56 @@ views, so every slack involving a macro is an estimate.
      -
      -
      -
+   * - E8
+     - engine
+     - placement with face buffers, route check
+     - 0.0
+     - 0
+     - not timed
+     - 77 (five rounds, placed)
+     -
+     -
+     - 40,770
+   * - E9
+     - engine, frozen RTL
+     - detailed route (see record)
+     - -11.2 after the tree, -82.0 at global route
+     - -57 / -5,462
+     - +4.5 / -6.4
+     - 0
+     - see record
+     - 4,488
+     - 39,135 (no taps)
+   * - T2
+     - top, frozen RTL
+     - global route
+     - -171.5
+     - -13,008
+     - -47.3
+     - 0
+     -
+     - 3,018
+     - 19,586 (no taps)
+   * - M3, M4
+     - top
+     - bench, coverage and mutants on the frozen RTL (signoff)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - D2
+     - top
+     - scan shift and reset simulation, T2 and E9 placed netlists
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 S1: row units per engine
 ------------------------
@@ -447,3 +497,189 @@ word that the collector sends after every core reset, held because
 Not checked: the capture mode and the reset synchronizer bypass, the netlists
 after the clock tree, and timing of any kind, since both simulations have no
 delays.
+
+E8: face buffers after global placement
+---------------------------------------
+
+The E6 trial went into the flow, and ``flow/face_buffers.tcl`` now splits,
+right after global placement, every net that reaches SRAM pins inside the band
+in two logic columns. Each column's pins get a ``BUFx4`` just below the band,
+marked do-not-touch so that repair keeps it. On the netlist of E5 this gave
+462 buffers on 231 nets and met setup at placement. A five-round diagnostic
+route of the placed database fell from E6's 2,620 to 77:
+
+::
+
+    M2    662770   130497   19.69%   1 / 0 / 3
+    M6    381372   107638   28.22%   2 / 0 / 58
+    Total 3269370  772392   23.63%   5 / 3 / 77
+
+The rest sat in one horizontal run over the lower middle SRAM pair and at the
+corners of the middle pairs. The clock tree run on this database was stopped,
+because the RTL changed under it (the decision save area).
+
+E9: engine, first full pass
+---------------------------
+
+The engine RTL with the decision save area synthesized to 31,673 cells (30,818
+before, +855, nearly all of them the bank write-data multiplexers). The die is
+210.384 x 198.720 um, 0.864 um wider than before, because the floorplan sizes
+the core from the cell area. Placement put 384 face buffers on 192 nets. Its
+-79 ps WNS is on ``scan_en`` alone, which placement times without the
+functional mode's case analysis; the clock tree stage reads that mode.
+
+::
+
+    setup_wns_ps -11.24        (clock tree, SS)
+    hold_wns_ps 4.51           (FF)
+    hold_wns_macro_pins_ff_ps 4.51
+    hold_buffers 879
+
+Global route with the 25% routing reserve did not converge (round 27 of 50,
+stopped; a five-round copy left 68 in the pockets between the upper and lower
+SRAM rows, where only horizontal layers and M5 leave). With a 15% reserve the
+first route had no overflow:
+
+::
+
+    Total 3702633 785113 21.20% 0 / 0 / 0
+
+Repair at global route then stopped the router with GRT-0229 (an edge usage
+of 65535) as soon as setup repair removed a buffer. Two ways round it were
+tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - repair at global route
+     - setup WNS / TNS (ps)
+     - hold WNS / TNS at FF (ps)
+   * - before repair
+     - -82.7 / -17,154
+     - -36.7 / -459
+   * - repair, then the whole design routed again
+     - -52.5 / -3,251
+     - -26.3 / -1,587
+   * - incremental routing, no buffer removal (committed)
+     - -82.0 / -5,462
+     - -6.4 / -244
+
+Repair itself reached +0.06 ps on the first route's parasitics. The worst
+paths are the sequencer's ``message_select`` broadcast into the row units'
+``x`` and ``v2c`` registers. Their launch clock arrives at 556 ps, behind four
+delay buffers that the tree builder put ahead of the ungated register tree,
+and the capturing row-unit registers, behind their clock gates, at 468 ps.
+That 88 ps of skew against the path is the cause, and a new buffer on the
+broadcast routed around the congested channel (164 ps on one ``BUFx4``).
+Detailed routing was started from the committed variant with the setup gate
+lowered to -90 ps for this first pass (``ROUTE_SETUP_GATE_PS``).
+
+T2: top, first full pass
+------------------------
+
+The top RTL with the 16-entry queue synthesized to 13,578 cells (12,985
+before). It was placed against an engine view written from the E9 engine
+after its global route, with propagated clocks, one corner a session, so that
+the top's outline (881.280 x 440.640 um, 10.37 um channels, 34.56 um central
+channel) and the engine's insertion delay (334 ps at SS) are those of the
+frozen RTL. The routed engine's own views replace it at sign-off.
+
+Scan ports now sit beside their chain ends, and placement met setup with no
+scan-port miss (T1 had -102.9 ps there). The clock tree then set the top
+registers' mean arrival at 935 ps, behind eight delay buffers that the tree
+builder put ahead of the ungated tree to balance the clock-gate branches, and
+hung the engines from 481 to 786 ps (their registers 120 ps early to 185 ps
+late against the top's mean).
+
+::
+
+    setup_wns_ps -169.28       (clock tree, SS)
+    hold_wns_ps -54.59         (FF)
+    hold_buffers 1902
+    setup_wns_ps -171.49       (global route after repair)
+    hold_wns_ps -47.29
+    hold_buffers 2052
+
+The worst setup path is the reset release into the core reset synchronizer,
+bounded by the 943 ps max-delay but given the 960 ps clock latency of the
+counter registers as its input delay. Global route had no overflow.
+
+M3 and M4: function runs on the frozen RTL
+------------------------------------------
+
+The bench gained three runs, each of which failed on the previous design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+     - on the previous design
+   * - ``test=output_stall +stall=38000``
+     - codewords at 4,800 cycles and 15 iterations, ``out_ready`` low for
+       38,000 cycles from the end of the first decode; nothing dropped,
+       frames in order and bit for bit
+     - ``DROPPED ... reads 00000001, expected 00000000`` at cycle 38,542
+   * - ``test=sequence``
+     - a truncation and a drop, delivered sequence numbers 0, 1, 3 to 16, 18
+     - ``DROPPED after the overrun ... reads 00000009, expected 00000001``
+       (the numbering itself already skipped the lost codewords)
+   * - ``test=register_reset``
+     - a core reset while ``reg_req`` is still high after ``reg_ack``
+     - ``reg_ack fell while reg_req was still 1``, the write repeated, and a
+       read acknowledged with stale data
+
+``signoff run signoff/ldpc_top.toml --only lock,design,bench,coverage`` (M3):
+
+::
+
+    PASS  bench        11 of 11 items passed, 133 s
+            note: the runs took 65 s in all; over 40 s makes gatesim and mutants slow
+    PASS  coverage     3 of 3 items passed, 138 s
+    figures: bench_codeword_interval_cycles=4800 bench_lost_codewords=0
+
+Coverage is 99.3% of lines (859 of 865) and 98.6% of branches (350 of 355).
+The bench now takes 60 to 65 s for its seven runs, over the 40 s guidance,
+because a stall at the limit and a drop each need about 77,000 cycles at 15
+iterations. CI therefore takes longer in the mutant run.
+
+Mutants (M4, ``-j 4``, 2,170 s): 26 of 30 over all modules and 20 of 20 in
+control logic, both bars met. Of the four survivors, two now have checks in
+the bench, and the other two cannot change an output:
+
+- ``boxplus.sv:58``, the clamp of a corrected magnitude of exactly -1. It
+  shows only under the oversized correction table with equal input
+  magnitudes, and a converging decode hid it. The registers run now decodes
+  the never-converging case on engine 1 under that table, and the mutant
+  fails there (word 69 of frame 1).
+- ``engine_unload.sv:129``, a fourth pair issued with three in flight. It
+  shows only when an engine sends a saved frame while it decodes. The
+  output_stall run now makes engine 3 do so, and the mutant hangs there.
+- ``layer_sequencer.sv:363``, ``read_active`` forced in the gap logic. While
+  ``read_active`` is 0 the circulant count is 0, so the changed branch never
+  acts (as in M2).
+- ``reg_bridge.sv:64``, the capture enable inverted. It captures the request
+  fields one core cycle earlier, and they cannot change then, because the
+  requester holds them while ``reg_req`` is 1. Only a requester breaking the
+  four-phase rule with a fast ``reg_clk`` would see it.
+
+A mutant run on the extended bench has not been completed in this pass; CI
+runs it.
+
+D2: scan shift and reset simulation at the frozen RTL
+-----------------------------------------------------
+
+With the engine chains joined at the top, ``make scan-shift`` on the T2
+placed top and the E9 placed engine:
+
+::
+
+    0   4822  no  4822  no  pass, through \g_engine[0].u_engine
+    ...
+    7   4819  no  4819  no  pass, through \g_engine[7].u_engine
+    8    475  no   475  no  pass
+    9     83  no    83  no  pass
+    SCAN SHIFT PASS: 10 chains
+
+``make four-state`` on the same netlists: ``out_valid 1 out_last 1 reg_ack 0``
+after reset, ``FOUR STATE PASS``.

@@ -10,33 +10,38 @@ macros, and the block holds 128 macros.
 
 ![placed top level](doc/pictures/ldpc_top_place.png)
 
-The design is **not signed off**. This is the trial netlist: full-size RTL,
-a bit-true model, the testbench, both levels placed, and the engine taken
-through its clock tree. Routing, GDS and the full sign-off run are open.
+The design is **not signed off**. The RTL is frozen at commit ab87280 (see
+the plan's section RTL freeze, with the block outline). This is the first full
+pass: the engine has been taken to detailed routing and the top to global
+routing with the frozen RTL, the scan chains are joined through the engines,
+and every figure below names its run. The top's detailed route, the GDS of
+the top and the full sign-off runs at both levels are still open.
 
 ## Targets and results
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
-| core clock, engine | 943 ps at SS, 28 ps uncertainty, 5% OCV | WNS -6.7 ps placed; +1.0 ps after the tree (from E2) | E5, E3 |
-| core clock, top | 943 ps at SS | WNS -102.9 ps placed (top paths alone) | T1 |
-| hold at FF, engine | no violation | +4.7 ps after the tree, +5.6 ps at the macro inputs | E3 |
-| port budgets and clocks | LLR in 425 ps, buffer manager 470 ps, register port 1.6 ns at 250 MHz, shift 100 MHz | written in the SDC; the early sign-off checks of constraints pass at both levels | E5 |
-| sustained throughput | one codeword per 4,800 cycles | 4,800 cycles, 0 codewords lost | B1 |
-| bit-true decoding | model equals RTL | every frame of every bench run equal | B1 |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 | M2 |
-| coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | M2 |
+| core clock, engine | 943 ps at SS, 28 ps uncertainty, 5% OCV | setup WNS -11.2 ps after the tree, -82.0 ps at global route | E9 |
+| core clock, top | 943 ps at SS | setup WNS -169.3 ps after the tree, -171.5 ps at global route | T2 |
+| hold at FF, engine | no violation | +4.5 ps after the tree, -6.4 ps at global route; +3.3 ps at the macro inputs with no hold buffer there | E9 |
+| hold at FF, top | no violation | -47.3 ps at global route, 2,052 hold buffers | T2 |
+| port budgets and clocks | LLR in 425 ps, buffer manager 470 ps, register port 1.6 ns at 250 MHz, shift 100 MHz | written in the SDC; the early sign-off checks of constraints pass at both levels | CI |
+| sustained throughput | one codeword per 4,800 cycles | 4,800 cycles, 0 codewords lost | M3 |
+| output stall | one stall of up to 38,000 cycles loses nothing | 38,000-cycle stall at 15 iterations, nothing dropped | M3 |
+| bit-true decoding | model equals RTL | every frame of every bench run equal | M3 |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 | M4 |
+| coverage | 90% of lines and branches | 99.3% of lines, 98.6% of branches | M3 |
 | unapproved cells | 0 at each level | 0 (engine after the tree, top placed) | E3, T1 |
-| SLVT share | at most 32% of instances per level | engine 9.9% placed, 14.1% after the tree; top 0.8% placed | E5, E3, T1 |
-| engine utilization | 53% | 53.5% | E2 |
-| plain channels | at most 12 um | 10.4 um between engine columns | T1 |
-| free M6 tracks in the engine band | one third | 33.9% (1,054 of 3,105) | E2 |
-| engine cells | about 22,000 | 30,818 synthesized (44,000 locked bound) | S1 |
-| top cells | about 12,000 | 12,985 synthesized | T1 |
+| SLVT share | at most 32% of instances per level | engine 10.5% placed | E9 |
+| engine utilization | 53% | 53.5% | E9 |
+| plain channels | at most 12 um | 10.37 um between engine columns, 34.56 um central channel | T2 |
+| free M6 tracks in the engine band | one third | 33.9% (1,054 of 3,105) | E9 |
+| engine cells | about 22,000 | 31,673 synthesized (44,000 locked bound) | E9 |
+| top cells | about 12,000 | 13,578 synthesized | T2 |
 | static IR drop | 2.5% per rail (1.5% top, 1.0% engine) | not run | |
-| scan chains | every flop on a chain, chains by clock | engine: 2 chains of 2,163, shifted clean; top: engine chains not joined yet | D1 |
-| no unknown control output after reset | four-state simulation | out_valid, out_last, reg_ack known | D1 |
-| routing, DRC, LVS | clean | engine global route overflows: 15,763, and 2,620 in a trial with the band kept free of cells | E4, E6 |
+| scan chains | every flop on a chain, chains by clock | 10 top chains, chains 0 to 7 through both engine chains (4,819 to 4,822 flops), shifted clean | D2 |
+| no unknown control output after reset | four-state simulation | out_valid, out_last, reg_ack known | D2 |
+| routing, DRC, LVS | clean | engine global route without overflow; top global route without overflow | E9, T2 |
 
 The runs are listed in [runs/index.rst](runs/index.rst). Open items stand in
 [signoff/pending](signoff/pending).
@@ -78,7 +83,11 @@ The test command, which CI runs:
 It checks the code tables and the model, tests the approved-cell scripts,
 runs `signoff` on the bench and mutants (function checks) at both levels,
 takes the engine through global placement with the floorplan and constraint
-checks, and runs `signoff --early` at both levels. It takes about 40 minutes.
+checks, and runs `signoff --early` at both levels. It also runs `coverage`
+from the RTL freeze on. The bench's seven runs take about 60 s, over the
+40 s guidance of the sign-off tool, because the output-stall and drop runs
+each need about 77,000 cycles at 15 iterations, so the mutant run makes CI
+take about 45 minutes.
 
 Other targets:
 
@@ -87,7 +96,9 @@ Other targets:
 | `make cells` | approved list, clock list and dont-use list in build/cells/ |
 | `make synth floorplan pdn place` | one level (`LEVEL=ldpc_engine` or `ldpc_top`) through placement |
 | `make abstract` | the placed engine's LEF and SS timing view for the top |
-| `make tree cts grt route final gds views` | the engine's back end (routing is open) |
+| `make tree cts grt route final gds views` | the back end of a level; the top takes the engine's views from `ENGINE_OUT` (default build/flow/ldpc_engine) |
+| `make flat-timing` | both routed netlists linked flat with the engine SPEF under all eight copies, setup at SS and hold at FF in both modes (reports only) |
+| `make layout-picture` | a picture of a level's GDS in doc/pictures/ |
 | `make pictures` | layout pictures in doc/pictures/ |
 | `make scan-shift` | shifts a pattern through every scan chain of the placed netlist in Verilator and compares each chain with build/flow/LEVEL/reports/scan_chains.txt |
 | `make four-state` | runs the placed top through reset in Icarus, with the placed engines, and fails if `out_valid`, `out_last` or `reg_ack` is X or Z |
