@@ -160,9 +160,9 @@ views, so every slack involving a macro is an estimate.
      -
      - 3,018
      - 19,586 (no taps)
-   * - M3, M4
+   * - M3, M4, M5
      - top
-     - bench, coverage and mutants on the frozen RTL (signoff)
+     - bench, coverage and mutants on the frozen RTL (signoff; M5 in CI)
      -
      -
      -
@@ -572,7 +572,39 @@ and the capturing row-unit registers, behind their clock gates, at 468 ps.
 That 88 ps of skew against the path is the cause, and a new buffer on the
 broadcast routed around the congested channel (164 ps on one ``BUFx4``).
 Detailed routing was started from the committed variant with the setup gate
-lowered to -90 ps for this first pass (``ROUTE_SETUP_GATE_PS``).
+lowered to -90 ps for this first pass (``ROUTE_SETUP_GATE_PS``), on eight
+threads. Its violations by iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6, 7
+     - 8, 9
+     - 10 to 20
+   * - violations
+     - 17,884
+     - 3,475
+     - 3,043
+     - 231
+     - 85
+     - 25
+     - 21
+     - 8
+     - 6
+
+The first three iterations took about 30 minutes each, and the later ones one
+to thirteen minutes. From iteration 10 the same 6 violations stayed through
+the stubborn-tile iterations, so the router was heading for its 64-iteration
+limit, and the session's time ran out before it wrote a database. Fill, the
+final files, the GDS, the engine's routed views and the sign-off runs
+therefore wait for the next pass.
 
 T2: top, first full pass
 ------------------------
@@ -604,8 +636,8 @@ The worst setup path is the reset release into the core reset synchronizer,
 bounded by the 943 ps max-delay but given the 960 ps clock latency of the
 counter registers as its input delay. Global route had no overflow.
 
-M3 and M4: function runs on the frozen RTL
-------------------------------------------
+M3 to M5: function runs on the frozen RTL
+-----------------------------------------
 
 The bench gained three runs, each of which failed on the previous design:
 
@@ -663,8 +695,18 @@ the bench, and the other two cannot change an output:
   requester holds them while ``reg_req`` is 1. Only a requester breaking the
   four-phase rule with a fast ``reg_clk`` would see it.
 
-A mutant run on the extended bench has not been completed in this pass; CI
-runs it.
+M5 is the CI target run on a clean clone of commit aa71862 with an empty
+HOME (``SIGNOFF_JOBS=5 NUM_THREADS=2``, 32 minutes in all). It passed every
+step, and the mutant draw on the extended bench caught 28 of 30 (the two
+survivors are the two that cannot change an output) and 20 of 20 in control
+logic, in 1,846 s:
+
+::
+
+    PASS  bench        11 of 11 items passed, 96 s
+            note: the runs took 47 s in all; over 40 s makes gatesim and mutants slow
+    PASS  coverage     3 of 3 items passed, 101 s
+    PASS  mutants      2 of 2 items passed, 1846 s
 
 D2: scan shift and reset simulation at the frozen RTL
 -----------------------------------------------------

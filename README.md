@@ -29,7 +29,7 @@ the top and the full sign-off runs at both levels are still open.
 | sustained throughput | one codeword per 4,800 cycles | 4,800 cycles, 0 codewords lost | M3 |
 | output stall | one stall of up to 38,000 cycles loses nothing | 38,000-cycle stall at 15 iterations, nothing dropped | M3 |
 | bit-true decoding | model equals RTL | every frame of every bench run equal | M3 |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 | M4 |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | M5 |
 | coverage | 90% of lines and branches | 99.3% of lines, 98.6% of branches | M3 |
 | unapproved cells | 0 at each level | 0 (engine after the tree, top placed) | E3, T1 |
 | SLVT share | at most 32% of instances per level | engine 10.5% placed | E9 |
@@ -45,6 +45,29 @@ the top and the full sign-off runs at both levels are still open.
 
 The runs are listed in [runs/index.rst](runs/index.rst). Open items stand in
 [signoff/pending](signoff/pending).
+
+## Open after the first pass
+
+- **Clock trees.** At both levels the tree builder balances the clock-gate
+  branches by putting delay buffers ahead of the ungated tree (26 in the
+  engine, 42 at the top). In the engine that leaves the sequencer's
+  ``message_select`` registers 88 ps behind the gated row-unit registers that
+  capture its broadcast, which is the engine's worst setup path (E9). At the
+  top it sets the registers' mean arrival at 935 ps and spreads the engines
+  over 300 ps (T2).
+- **Engine detailed route.** It started from 17,884 violations and needed
+  three 30-minute iterations. The picture of E9 shows the logic packed into
+  the inner columns and the pocket between the middle SRAM pairs, with the
+  outer channels nearly empty. It reached 6 violations and had not written a
+  database when the pass ended (E9).
+- **Top.** Routed globally with the frozen RTL (T2), not yet in detail. The
+  top's views of the engine come from the engine after its global route, and
+  the routed engine's own views replace them.
+- **Not run yet:** the GDS of either level, `signoff run` at either level in
+  either mode, flat timing (`make flat-timing`), static IR with the bump map,
+  the cell-list report on a routed database.
+- The top's stage scripts repeat blocks of the engine's (global route repair,
+  final files, macro clock taps), which should become shared procedures.
 
 ## Documents
 
