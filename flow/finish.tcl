@@ -8,39 +8,22 @@ set block [ord::get_db_block]
 
 # FILL
 # Plain fillers close every row after routing, and the taps stay where the
-# floorplan put them.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# floorplan put them. Each threshold voltage has its own implant, so the
+# fillers come in all three.
+filler_placement [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 check_placement -verbose
 global_connect
-
-# BUS BAND
-# The top routes its buses on M6 over the band, so no engine signal wire may
-# lie there on M6.
-set m6 [[ord::get_db_tech] findLayer M6]
-set band {}
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[$box getTechLayer] eq $m6} { set band $box }
-}
-set shape [odb::dbShape]
-set wires_in_band 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} { continue }
-  set shapes [odb::dbWireShapeItr]
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    if {[$shape isVia] || [$shape getTechLayer] ne $m6} { continue }
-    if {[$shape yMax] > [$band yMin] && [$shape yMin] < [$band yMax]} { incr wires_in_band }
-  }
-}
-puts "M6 signal wires in the bus band: $wires_in_band"
-if {$wires_in_band} { error "$wires_in_band M6 signal wires in the top's bus band" }
 
 # FINAL FILES
 # They are written ahead of extraction, which drops the router's patches.
 write_db $out_dir/6_final.odb
 write_def $out_dir/6_final.def
 write_verilog $out_dir/6_final.v
+
+# BUS BAND
+# The top routes its buses on M6 over the band, so no engine signal wire may
+# lie there on M6.
+puts [exec $::env(PYTHON) flow/band_wires.py $out_dir/6_final.def]
 
 # PARASITICS
 # One extraction serves both corners, read into each so that hold at FF is
