@@ -142,14 +142,14 @@ views, so every slack involving a macro is an estimate.
      - 40,770
    * - E9
      - engine, frozen RTL
-     - detailed route (see record)
-     - -11.2 after the tree, -82.0 at global route
-     - -57 / -5,462
-     - +4.5 / -6.4
+     - routed, filled, GDS
+     - -38.3 (-11.2 after the tree, -82.0 at global route)
+     - -275
+     - -12.7
      - 0
-     - see record
+     - 5 (router)
      - 4,488
-     - 39,135 (no taps)
+     - 39,135 (no taps or fillers)
    * - T2
      - top, frozen RTL
      - global route
@@ -599,12 +599,46 @@ threads. Its violations by iteration:
      - 8
      - 6
 
-The first three iterations took about 30 minutes each, and the later ones one
-to thirteen minutes. From iteration 10 the same 6 violations stayed through
-the stubborn-tile iterations, so the router was heading for its 64-iteration
-limit, and the session's time ran out before it wrote a database. Fill, the
-final files, the GDS, the engine's routed views and the sign-off runs
-therefore wait for the next pass.
+The first three iterations took about 30 minutes each and the later ones
+one to thirteen minutes. Five violations stayed through the stubborn-tile
+iterations up to the router's limit of 64, three shorts and two spacing
+errors on M4, at the pin edge of an upper SRAM (x 49.98, y 141.17) and at
+x 105, y 190.5 inside the band:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO ANT-0001] Found 0 pin violations.
+    router_violations 5
+
+The fill first stopped with DPL-0050 (no filler for the SLVT implant) and now
+uses the fillers of all three threshold voltages. The band check found no M6
+signal wire in the band. Final timing on the extracted parasitics, SS setup
+and FF hold:
+
+::
+
+    setup_wns_ps -38.29
+    setup_tns_ps -275.44
+    hold_wns_ps -12.66
+    hold_tns_ps -68.97
+    hold_wns_macro_pins_ff_ps 3.57
+    hold_buffers 1113
+
+Setup came back from -82 ps at global route to -38 ps. The worst path now
+runs from the sequencer's ``read_bank`` select through the posterior read
+multiplexer into the read rotator's first stage (``coarse_data[104]``), then
+the sequencer's ``read_pass`` and the row units' ``v2c`` and ``x``. The 79
+violating endpoints include the hold misses, all on scan inputs (SI) of the
+message-bank read registers and the correction-table registers, up to
+-12.7 ps. None of the hold buffers drives a macro input, and the FF hold
+slack at the macro inputs is +3.6 ps (R8). The GDS streamed with both macro
+kinds empty, as the kit has no layout for them.
+
+On the routed database the cell-list report gave 0 unapproved instances, 0
+clock drivers outside the clock list and 13.11% SLVT (5,130 of 39,135), and
+the floorplan check 54.5% utilization ((cells + macros) / core), 1,054 free M6
+tracks in the band (33.9%) and both scan chains of 2,173 flops.
 
 T2: top, first full pass
 ------------------------

@@ -10,20 +10,23 @@ macros, and the block holds 128 macros.
 
 ![placed top level](doc/pictures/ldpc_top_place.png)
 
+![routed engine](doc/pictures/ldpc_engine_layout.png)
+
 The design is **not signed off**. The RTL is frozen at commit ab87280 (see
 the plan's section RTL freeze, with the block outline). This is the first full
-pass: the engine has been taken to detailed routing and the top to global
-routing with the frozen RTL, the scan chains are joined through the engines,
-and every figure below names its run. The top's detailed route, the GDS of
-the top and the full sign-off runs at both levels are still open.
+pass: with the frozen RTL the engine has been routed, filled and streamed to
+GDS, with its routed views for the top, and the top routed globally. The scan
+chains are joined through the engines, and every figure below names its run.
+The top's detailed route and GDS and the full sign-off runs at both levels
+are still open.
 
 ## Targets and results
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
-| core clock, engine | 943 ps at SS, 28 ps uncertainty, 5% OCV | setup WNS -11.2 ps after the tree, -82.0 ps at global route | E9 |
+| core clock, engine | 943 ps at SS, 28 ps uncertainty, 5% OCV | setup WNS -38.3 ps, TNS -275 ps routed (-11.2 ps after the tree) | E9 |
 | core clock, top | 943 ps at SS | setup WNS -169.3 ps after the tree, -171.5 ps at global route | T2 |
-| hold at FF, engine | no violation | +4.5 ps after the tree, -6.4 ps at global route; +3.3 ps at the macro inputs with no hold buffer there | E9 |
+| hold at FF, engine | no violation | -12.7 ps routed, on scan inputs; +3.6 ps at the macro inputs with no hold buffer there | E9 |
 | hold at FF, top | no violation | -47.3 ps at global route, 2,052 hold buffers | T2 |
 | port budgets and clocks | LLR in 425 ps, buffer manager 470 ps, register port 1.6 ns at 250 MHz, shift 100 MHz | written in the SDC; the early sign-off checks of constraints pass at both levels | CI |
 | sustained throughput | one codeword per 4,800 cycles | 4,800 cycles, 0 codewords lost | M3 |
@@ -31,9 +34,9 @@ the top and the full sign-off runs at both levels are still open.
 | bit-true decoding | model equals RTL | every frame of every bench run equal | M3 |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | M5 |
 | coverage | 90% of lines and branches | 99.3% of lines, 98.6% of branches | M3 |
-| unapproved cells | 0 at each level | 0 (engine after the tree, top placed) | E3, T1 |
-| SLVT share | at most 32% of instances per level | engine 10.5% placed | E9 |
-| engine utilization | 53% | 53.5% | E9 |
+| unapproved cells | 0 at each level | engine routed: 0 unapproved, 0 clock drivers outside the clock list; top not yet routed | E9 |
+| SLVT share | at most 32% of instances per level | engine 13.1% routed (5,130 of 39,135) | E9 |
+| engine utilization | 53% | 53.5% placed, 54.5% routed ((cells + macros) / core) | E9 |
 | plain channels | at most 12 um | 10.37 um between engine columns, 34.56 um central channel | T2 |
 | free M6 tracks in the engine band | one third | 33.9% (1,054 of 3,105) | E9 |
 | engine cells | about 22,000 | 31,673 synthesized (44,000 locked bound) | E9 |
@@ -41,7 +44,7 @@ the top and the full sign-off runs at both levels are still open.
 | static IR drop | 2.5% per rail (1.5% top, 1.0% engine) | not run | |
 | scan chains | every flop on a chain, chains by clock | 10 top chains, chains 0 to 7 through both engine chains (4,819 to 4,822 flops), shifted clean | D2 |
 | no unknown control output after reset | four-state simulation | out_valid, out_last, reg_ack known | D2 |
-| routing, DRC, LVS | clean | engine global route without overflow; top global route without overflow | E9, T2 |
+| routing, DRC, LVS | clean | engine routed with 5 router violations (3 shorts, 2 spacing, M4), 0 antenna, no M6 wire in the band; top global route without overflow | E9, T2 |
 
 The runs are listed in [runs/index.rst](runs/index.rst). Open items stand in
 [signoff/pending](signoff/pending).
@@ -56,16 +59,18 @@ The runs are listed in [runs/index.rst](runs/index.rst). Open items stand in
   top it sets the registers' mean arrival at 935 ps and spreads the engines
   over 300 ps (T2).
 - **Engine detailed route.** It started from 17,884 violations and needed
-  three 30-minute iterations. The picture of E9 shows the logic packed into
-  the inner columns and the pocket between the middle SRAM pairs, with the
-  outer channels nearly empty. It reached 6 violations and had not written a
-  database when the pass ended (E9).
-- **Top.** Routed globally with the frozen RTL (T2), not yet in detail. The
-  top's views of the engine come from the engine after its global route, and
-  the routed engine's own views replace them.
-- **Not run yet:** the GDS of either level, `signoff run` at either level in
-  either mode, flat timing (`make flat-timing`), static IR with the bump map,
-  the cell-list report on a routed database.
+  three 30-minute iterations, and 5 stayed to the router's limit. The picture
+  of E9 shows the logic packed into the inner columns and the pocket between
+  the middle SRAM pairs, with the outer channels nearly empty. The routed
+  engine misses setup by 38 ps on the read-bank select into the read rotator
+  and hold by 13 ps on scan inputs, which a post-route repair stage should
+  take (E9).
+- **Top.** Routed globally with the frozen RTL (T2), not yet in detail. Its
+  views of the engine came from the engine after its global route. The
+  routed engine's own views now exist and replace them in the next top run.
+- **Not run yet:** the top's GDS, the full `signoff run` at either level in
+  either mode, flat timing (`make flat-timing`, which needs the routed top),
+  and static IR with the bump map.
 - The top's stage scripts repeat blocks of the engine's (global route repair,
   final files, macro clock taps), which should become shared procedures.
 
