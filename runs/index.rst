@@ -150,6 +150,16 @@ views, so every slack involving a macro is an estimate.
      - 5 (router)
      - 4,488
      - 39,135 (no taps or fillers)
+   * - S-E9
+     - engine
+     - sign-off, layout and timing groups on E9
+     - -38.3
+     - -275
+     - -12.7
+     -
+     - 5
+     - 4,488
+     -
    * - T2
      - top, frozen RTL
      - global route
@@ -759,3 +769,60 @@ placed top and the E9 placed engine:
 
 ``make four-state`` on the same netlists: ``out_valid 1 out_last 1 reg_ack 0``
 after reset, ``FOUR STATE PASS``.
+
+S-E9: sign-off of the routed engine, layout and timing groups
+-------------------------------------------------------------
+
+``signoff run signoff/ldpc_engine.toml --only placement,macros,grid,routing,
+antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``
+on the E9 database, both modes at SS, TT and FF. The function checks ran in
+CI (M5). Gate-level simulation, equivalence, the DRC and LVS decks, power and
+IR were started after it and had not finished when this pass ended.
+
+::
+
+    PASS  placement    4 of 4 items passed, 66 s
+    PASS  grid         7 of 7 items passed, 117 s
+    PASS  parasitics   3 of 3 items passed, 218 s
+    FAIL  electrical   10 of 13 items passed, 219 s
+    FAIL  slack        29 of 36 items passed, 223 s
+    PASS  corners      11 of 11 items passed, 224 s
+    PASS  macros       11 of 11 items passed, 243 s
+    PASS  exceptions   3 of 3 items passed, 366 s
+    FAIL  clocks       8 of 10 items passed, 366 s
+    PASS  constrained  19 of 19 items passed, 366 s
+    PASS  sdc          20 of 20 items passed, 366 s
+    FAIL  routing      4 of 7 items passed, 559 s
+    N/A   antenna      the kit has no antenna rules
+
+.. list-table:: Failures, each with its row in signoff/pending
+   :header-rows: 1
+
+   * - item
+     - figure
+     - cause
+   * - slack setup/func/SS
+     - -38.3 ps, 27 of 10,474 endpoints
+     - the read_bank select into the read rotator's first stage
+   * - slack hold, both modes, SS, TT and FF
+     - -12.7 ps at FF, -10.8 ps at SS, -4.3 ps at TT
+     - scan inputs between registers of different clock-gate branches, no
+       repair after detailed routing
+   * - clocks slew/TT
+     - 93.2 ps against 60 ps on 15 of 4,346 clock pins
+     - worst at ``reset_pipe[0]/CLK``
+   * - electrical slew/SS
+     - 31 pins over 0.32 ns, worst 0.383 ns
+     - left after the last repair at global route
+   * - electrical port_buffers
+     - ``disp_first`` and ``disp_valid``
+     - no input buffer on the two dispatch controls
+   * - routing rules and shorts
+     - 3 shorts and 2 spacing errors on M4, one short on V4
+     - ``scan_en`` routed in the gap between the back-to-back posterior
+       SRAMs at x 105, y 190.5 um inside the band, and a net at the pin edge
+       of ``g_msg[3]``
+
+Figures: ``setup_slack_ns=-0.038295 hold_slack_ns=-0.012663
+cell_area_um2=4487.6 wire_length_um=4.5872e+05 core_area_um2=41183``.
+

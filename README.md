@@ -42,6 +42,8 @@ are still open.
 | engine cells | about 22,000 | 31,673 synthesized (44,000 locked bound) | E9 |
 | top cells | about 12,000 | 13,578 synthesized | T2 |
 | static IR drop | 2.5% per rail (1.5% top, 1.0% engine) | not run | |
+| sign-off, engine | SIGNOFF PASS | layout and timing groups: 8 pass, routing, slack, clocks and electrical fail, each listed in signoff/pending; the other groups not completed | S-E9, M5 |
+| sign-off, top | SIGNOFF PASS | not run on a routed top yet | |
 | scan chains | every flop on a chain, chains by clock | 10 top chains, chains 0 to 7 through both engine chains (4,819 to 4,822 flops), shifted clean | D2 |
 | no unknown control output after reset | four-state simulation | out_valid, out_last, reg_ack known | D2 |
 | routing, DRC, LVS | clean | engine routed with 5 router violations (3 shorts, 2 spacing, M4), 0 antenna, no M6 wire in the band; top global route without overflow | E9, T2 |
