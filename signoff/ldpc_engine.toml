@@ -49,3 +49,9 @@ reason = "scan chains are stitched after placement"
 [power]
 mode = "func"
 workload = "test=workload"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "kept in the engine's port list of the plan; the engine's reset arrives already synchronized from the top, so there is no synchronizer for test_mode to bypass"
