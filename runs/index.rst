@@ -658,7 +658,11 @@ before). It was placed against an engine view written from the E9 engine
 after its global route, with propagated clocks, one corner a session, so that
 the top's outline (881.280 x 440.640 um, 10.37 um channels, 34.56 um central
 channel) and the engine's insertion delay (334 ps at SS) are those of the
-frozen RTL. The routed engine's own views replace it at sign-off.
+frozen RTL. That view came from a scratch copy of ``flow/abstract.tcl`` that
+read the global-routed database instead of the placed one and is not in the
+repository, and the run used ``OUT`` and ``ENGINE_OUT`` to keep it apart
+from the engine's build. The routed engine's committed views (``make views``)
+replace it in the next top run.
 
 Scan ports now sit beside their chain ends, and placement met setup with no
 scan-port miss (T1 had -102.9 ps there). The clock tree then set the top
