@@ -797,8 +797,18 @@ CI (M5). A second run took ``size,equiv,structure,crossings,power,ir,drc,lvs``:
 The engine's ``test_mode`` port is in the plan's port list but unused, since
 its reset comes synchronized from the top; it is now listed under
 ``[[allow]]``, and ``--only structure`` then passed (7 of 7). The LVS short is
-the routing short below. Power and IR had not finished when this pass ended,
-and gate-level simulation and the RTL match were not started.
+the routing short below. Power and IR passed after it:
+
+::
+
+    PASS  power        3 of 3 items passed, 816 s
+    PASS  ir           2 of 2 items passed, 1019 s
+    power total 113.7 mW on the run test=workload, mode func, corner TT
+    drop/VDD 0.92029 % (at most 1), 6.44 mV at g_v2c[0].u_ram/u_macro
+    drop/VSS 0.86343 % (at most 1), 6.04 mV at g_fwd[0].u_ram/u_macro
+
+The SRAMs' power is only what their Liberty gives, so both are estimates.
+Gate-level simulation and the RTL match were not run.
 
 ::
 

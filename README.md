@@ -41,8 +41,8 @@ are still open.
 | free M6 tracks in the engine band | one third | 33.9% (1,054 of 3,105) | E9 |
 | engine cells | about 22,000 | 31,673 synthesized (44,000 locked bound) | E9 |
 | top cells | about 12,000 | 13,578 synthesized | T2 |
-| static IR drop | 2.5% per rail (1.5% top, 1.0% engine) | not run | |
-| sign-off, engine | SIGNOFF PASS | placement, macros, grid, parasitics, corners, sdc, constrained, exceptions, size, equiv, structure, crossings and DRC (88 of 440 windows) pass; routing, LVS, slack, clocks and electrical fail, each listed in signoff/pending; power, IR, gate-level simulation and the RTL match not completed | S-E9, M5 |
+| static IR drop | 2.5% per rail (1.5% top, 1.0% engine) | engine 0.92% VDD, 0.86% VSS at 113.7 mW (TT, workload); top not run | S-E9 |
+| sign-off, engine | SIGNOFF PASS | placement, macros, grid, parasitics, corners, sdc, constrained, exceptions, size, equiv, structure, crossings, DRC (88 of 440 windows), power and IR pass; routing, LVS, slack, clocks and electrical fail, each listed in signoff/pending; gate-level simulation and the RTL match not run | S-E9, M5 |
 | sign-off, top | SIGNOFF PASS | not run on a routed top yet | |
 | scan chains | every flop on a chain, chains by clock | 10 top chains, chains 0 to 7 through both engine chains (4,819 to 4,822 flops), shifted clean | D2 |
 | no unknown control output after reset | four-state simulation | out_valid, out_last, reg_ack known | D2 |
