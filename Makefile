@@ -185,28 +185,60 @@ clean:
 include flow/backend.mk
 
 # CONTINUOUS INTEGRATION
-# The function checks and the flow run side by side. The early runs use the placed engine's SS view for
-# every corner, because the routed engine's views do not exist before the full pass.
+# Every step starts as soon as its inputs exist: the model checks, the function checks of each
+# level, the top's mutants, and the flow, in which the top's synthesis runs beside the engine's
+# placement. The cell lists are made first, because both flow branches read them. The early
+# runs use the placed engine's SS view for every corner, because the routed engine's views do
+# not exist before the full pass.
 SIGNOFF_JOBS ?= 8
+CI_JOBS      ?= 8
+CI_OUT       ?= build/signoff
+TOP_OUT      ?= build/flow/ldpc_top
 ENGINE_PLACED_LIB := $(ENGINE_OUT)/abstract/ldpc_engine_ss.lib
 
-.PHONY: ci ci-model ci-function ci-flow
-ci: ci-model
-	$(MAKE) -j2 ci-function ci-flow
+.PHONY: ci ci-model ci-function ci-flow ci-engine-function ci-top-function ci-mutants ci-cells \
+        ci-engine-gpl ci-engine-early ci-engine-abstract ci-top-synth ci-top-early
+ci:
+	$(MAKE) -j$(CI_JOBS) ci-model ci-function ci-flow
 
 ci-model:
 	$(PYTHON) model/construct_code.py --check-only
 	$(PYTHON) model/test_model.py
 	$(PYTHON) flow/cells/test_cells.py
 
-ci-function:
-	signoff run signoff/ldpc_engine.toml --only lock,design,bench -j 4 --out build/signoff/ci_engine_function
-	signoff run signoff/ldpc_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_function
+# FUNCTION
+ci-function: ci-engine-function ci-top-function ci-mutants
 
-ci-flow:
+ci-engine-function:
+	signoff run signoff/ldpc_engine.toml --only lock,design,bench -j 4 --out $(CI_OUT)/ci_engine_function
+
+ci-top-function:
+	signoff run signoff/ldpc_top.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_top_function
+
+ci-mutants:
+	signoff run signoff/ldpc_top.toml --only mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_top_mutants
+
+# FLOW
+ci-flow: ci-engine-early ci-top-early
+
+ci-cells:
+	$(MAKE) cells
+
+ci-engine-gpl: ci-cells
 	$(MAKE) ci-place
+
+ci-engine-early: ci-engine-gpl
+	signoff run signoff/ldpc_engine.toml --early $(ENGINE_OUT)/4_1_gpl.odb -j 2 --out $(CI_OUT)/ci_engine_early
+
+ci-engine-abstract: ci-engine-gpl
 	$(MAKE) LEVEL=ldpc_engine place abstract
-	$(MAKE) LEVEL=ldpc_top synth
-	signoff run signoff/ldpc_engine.toml --early $(ENGINE_OUT)/4_1_gpl.odb -j 2 --out build/signoff/ci_engine_early
-	signoff run signoff/ldpc_top.toml --early build/flow/ldpc_top/1_synth.v -D engine_tt=$(ENGINE_PLACED_LIB) \
-	  -D engine_ff=$(ENGINE_PLACED_LIB) -j 2 --out build/signoff/ci_top_early
+
+ci-top-synth: ci-cells
+	$(MAKE) LEVEL=ldpc_top OUT=$(TOP_OUT) synth
+
+ci-top-early: ci-engine-abstract ci-top-synth
+	signoff run signoff/ldpc_top.toml --early $(TOP_OUT)/1_synth.v -D engine_tt=$(ENGINE_PLACED_LIB) \
+	  -D engine_ff=$(ENGINE_PLACED_LIB) -j 2 --out $(CI_OUT)/ci_top_early
+
+# HAND-OFF VIEWS
+include flow/handoff.mk

@@ -87,7 +87,8 @@ foreach port [get_ports scan_out*] {
 # CROSSINGS BETWEEN reg_clk AND clk
 # The two clocks are asynchronous. reg_req and reg_ack each cross through a sync_2ff, and the address, write
 # data, write flag and read data are held until the synchronized handshake samples them. The bound of one core
-# period keeps every held bit ahead of the synchronized strobe that qualifies it.
+# period keeps every held bit ahead of the synchronized strobe that qualifies it. The shift mode keeps the
+# functional bound, which the same wires meet.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # Hold between asynchronous clocks has no meaning. The synchronizers and the held data cover it.
@@ -97,9 +98,13 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # RESETS
 # rst_n and reg_rst_n are asynchronous. Each asserts its reset synchronizers at once (rst_n has one on each
 # clock) and is released through the synchronizer flops, or goes straight through when test_mode bypasses
-# them. The input delays only give the ports a clock. One core period bounds the assertion path.
+# them. The input delays give the ports a clock. In the functional mode one core period bounds the
+# assertion path. In the shift mode test_mode bypasses the synchronizers, so the resets reach flops and
+# clock-gate enables as plain inputs, timed on the 10 ns shift clocks from those input delays.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$register_side 0 [get_ports reg_rst_n]
-set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+if {$timing_mode eq "func"} {
+    set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+}
 # Release timing comes from the synchronizer flops, so the ports carry no hold or removal check.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

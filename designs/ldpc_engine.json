@@ -10,6 +10,7 @@
     "rtl/row_unit.sv",
     "rtl/rotator.sv",
     "rtl/message_pack.sv",
+    "rtl/bank_select.sv",
     "rtl/layer_sequencer.sv",
     "rtl/engine_unload.sv",
     "rtl/ldpc_engine.sv"

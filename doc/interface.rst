@@ -270,18 +270,18 @@ Bits [1:0] of ``reg_addr`` are ignored. A read of an unmapped address returns
      - ITER_LIMIT
      - RW
      - 15
-     - [3:0] iteration limit
+     - [3:0] iteration limit, [31:4] read as 0
    * - 0x0008
      - CORR_TABLE
      - RW
      - 0x0024_9493
-     - [23:0] correction table, entry i in [3i+2:3i]
+     - [23:0] correction table, entry i in [3i+2:3i], [31:24] read as 0
    * - 0x000C
      - ENGINE_STATE
      - RO
      - 0x0000_00FF
      - [7:0] engine free for the next start, [15:8] engine holding at least
-       one codeword that has not been delivered
+       one codeword that has not been delivered, [31:16] read as 0
    * - 0x0010
      - STARTED
      - RO
@@ -321,12 +321,22 @@ Bits [1:0] of ``reg_addr`` are ignored. A read of an unmapped address returns
 The counters are 32 bits wide, wrap at 2^32 and are cleared only by a core
 reset. A written ITER_LIMIT value (all 32 bits, unsigned) is clamped to 1 to
 15 and reads back clamped, so 0 reads back as 1 and 31 as 15. At 12 row units
-the range is 1 to 11. Bits of CORR_TABLE above 23 are ignored and read as 0.
+the range is 1 to 11. Bits of CORR_TABLE above 23 are ignored. A read returns
+all 32 bits of a counter as they stood in one core cycle, so a carry into the
+upper half is never seen half done.
 
 Both configuration registers are sampled in the cycle in which a start is
 accepted and travel with the codeword to its engine. A write therefore applies
 from the next start on, whichever engine takes it, and never changes a
 codeword already started.
+
+ITER_LIMIT and CORR_TABLE are written by two accesses, and a start accepted
+between their core cycles takes one new and one old value. To give one
+codeword both new values, both writes must fall between two starts, for
+example early in the 4,800-cycle load of a codeword, since the two accesses
+take well under 100 core cycles. The core cycle in which an access is
+performed cannot be seen from the register port, so the first start after the
+second write's ``reg_ack`` is the first one certain to use both values.
 
 Where requests meet
 -------------------
@@ -338,6 +348,19 @@ Where requests meet
      - outcome
    * - register write and start in the same core cycle
      - the codeword uses the value from before the write
+   * - register write in the core cycle before a start
+     - the codeword uses the written value
+   * - configuration write while a codeword loads, is dispatched or decodes
+     - that codeword keeps the values of its own start, which its engine took
+       with its first dispatch word
+   * - truncating start after a configuration write
+     - the new codeword uses the values at its own start, whatever the
+       truncated one had
+   * - ITER_LIMIT and CORR_TABLE written by two accesses with a start between
+       their core cycles
+     - that codeword has one new and one old value
+   * - write to a read-only or unmapped address during traffic
+     - no effect, and the access is acknowledged as usual
    * - counter read in a cycle in which it counts
      - the value from before that cycle's increment (DROPPED and TRUNCATED
        count one cycle after the start, the delivery counters one cycle
@@ -365,6 +388,19 @@ Where requests meet
        access is not performed again
    * - core reset while a request waits for ``reg_ack``
      - the access is performed after the reset, on the reset state
+   * - register-side reset while ``reg_ack`` is 1
+     - ``reg_ack`` falls at the next rising ``reg_clk`` edge, and a request
+       still high after the reset starts the access again
+   * - register-side reset while a request waits for ``reg_ack``
+     - the access may or may not have been performed, and a request still
+       high after the reset starts it again
+   * - register-side reset during traffic
+     - no effect on the detector input, the engines, the output or the
+       registers
+   * - core reset while a word waits at the output
+     - the word is transferred if ``out_ready`` is 1 at an edge up to edge 5
+       of the reset entry (see Resets), and is lost otherwise, and the abort
+       word follows
 
 Resets
 ------
@@ -382,6 +418,37 @@ detector input is ignored up to edge 7 and accepted from edge 8 (an
 abort word from the cycle after the core leaves reset. Codewords in flight are
 lost.
 
+Entering reset is delayed too. The synchronizer asserts at once, and the reset
+then passes four pipeline flops. Counting the first rising ``clk`` edge at
+which ``rst_n`` is sampled low as edge 1, the core runs normally up to edge 3,
+detector input sampled at edge 4 or later is ignored, and every core flop
+takes its reset value at edge 5, so ``out_valid`` is 0 from there on. A word
+transferred up to edge 5 has left the block, and a codeword whose start was
+sampled by edge 3 is lost with the reset.
+
+.. list-table:: Outputs under each reset
+   :header-rows: 1
+
+   * - output
+     - core reset
+     - register-side reset
+   * - ``out_valid``
+     - 0 from edge 5 of the reset entry until the abort word is offered
+     - not affected
+   * - ``out_data``, ``out_last``
+     - no meaning while ``out_valid`` is 0
+     - not affected
+   * - ``reg_ack``
+     - holds 1 until ``reg_req`` falls if it was 1, else 0 at least until the
+       fourth ``reg_clk`` edge at which ``rst_n`` is sampled high
+     - 0 from the next rising ``reg_clk`` edge
+   * - ``reg_rdata``
+     - holds
+     - holds, with no meaning until the next read is acknowledged
+   * - ``scan_out``
+     - follows the chains
+     - follows the chains
+
 The core reset does not reset the ``reg_clk`` side of the register port. If
 ``reg_ack`` is already 1 when the core reset comes, ``reg_ack`` and
 ``reg_rdata`` hold until ``reg_req`` falls, and the access is not performed
@@ -396,8 +463,10 @@ The register-side reset (``reg_rst_n`` at 0) resets only the ``reg_clk``
 flops of the register port. ``reg_ack`` is 0 and ``reg_req`` is ignored while
 it lasts and until the fourth rising ``reg_clk`` edge at which ``reg_rst_n`` is
 sampled high. An access in progress when it is asserted may or may not have
-been carried out in the core and must be repeated. The core domain, the
-registers and the traffic through the block are not affected.
+been carried out in the core and must be repeated. A requester that keeps
+``reg_req`` at 1 through the reset gets the access carried out again after
+that edge, so a write may take effect twice. The core domain, the registers
+and the traffic through the block are not affected.
 
 Test port
 ---------

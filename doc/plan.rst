@@ -474,6 +474,38 @@ other flop has a synchronous reset or none, because the kit's scan flops have
 none. Flops that are always written before they are read (datapath pipelines,
 memories) have no reset.
 
+Clock trees
+~~~~~~~~~~~
+
+An engine has 4,466 clock sinks on ``clk``: about 770 ungated registers, 72
+clock gates with 21 to 143 registers each, and the clock pins of its 16
+macros. With 5% OCV on each side, a setup path loses about 10% of the clock
+latency that its launch and capture do not share, so the tree is kept short
+and the gated and ungated registers are made to arrive together:
+
+- The tree builder makes an H-tree for the ungated registers and one for the
+  gates, with leaf clusters of at most 12 sinks within 25 um. Leaves of that
+  size keep the clock-pin slew near 40 ps at SS, against the 60 ps limit at TT.
+- The builder's own latency balancing is removed. It sizes its delay buffers
+  before the long trunk wire from the clock pin is buffered, and left the gated
+  groups 130 to 180 ps behind the ungated registers (E11).
+- The ungated tree then gets delay buffers at its root until its mean meets the
+  median of the gated groups, and each gate whose group is still early gets
+  delay cells ahead of it, until every group lies within 6 ps of the ungated
+  mean.
+- The macros hang from the ungated tree 35 ps ahead of the registers' mean
+  (section Timing budgets).
+
+The intended figures at SS after the tree are a mean insertion delay of about
+450 ps, 35 ps from the 5th to the 95th percentile of the registers, no group
+more than 20 ps off the mean, and no clock-pin slew over 60 ps at TT. The
+top's tree is built the same way. Its engines hang from a trunk of their own
+from the clock pin, and delay buffers ahead of the top's tree bring its
+registers to the engines' registers, an insertion delay behind the engines'
+pins. The top's port registers then get delay cells of their own until each
+lies within 15 ps of their mean, against the 47 ps (5% of the period) that
+sign-off allows. The runs record the figures each tree met.
+
 Modes and test
 --------------
 

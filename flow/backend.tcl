@@ -167,17 +167,284 @@ proc best_tap {taps x y wanted {side max}} {
   return $best
 }
 
-proc hang_branch {buffer tap} {
-  set input [$buffer findITerm A]
-  if {[$input getNet] ne "NULL"} { $input disconnect }
-  $input connect [$tap getNet]
+proc hang_branch {buffer tap} { hang_pin [$buffer findITerm A] $tap }
+
+proc hang_pin {iterm tap} {
+  if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+  $iterm connect [$tap getNet]
+}
+
+proc mean {values} { return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] }
+
+# CLOCK TREE SURGERY
+# The registers below a clock net, through its buffers but not through clock
+# gates, into macros or into the builder's dummy loads.
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} { lappend sinks {*}[tree_sinks $output] }
+    } elseif {![string match ICG* $master] && ![[$inst getMaster] isBlock] && ![dummy_load $inst]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# The buffers and clock gates below a clock net.
+proc tree_cells {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set output [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set output [[$inst findITerm GCLK] getNet]
+    } else {
+      continue
+    }
+    lappend cells $inst
+    if {$output ne "NULL"} { lappend cells {*}[tree_cells $output] }
+  }
+  return $cells
+}
+
+proc tree_gates {net} {
+  return [lmap inst [tree_cells $net] {expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+}
+
+# The tree builder's dummy loads are buffers and inverters that drive nothing.
+proc dummy_load {inst} {
+  set output [$inst findITerm Y]
+  return [expr {$output ne "NULL" && [$output getNet] eq "NULL"}]
+}
+
+# Buffers in a chain from the port, each driving only the next, down to the
+# last one before the tree branches. Dummy loads on the chain go with it.
+proc signal_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set load [$iterm getInst]
+    if {[dummy_load $load]} { continue }
+    lappend loads $iterm
+  }
+  return $loads
+}
+
+# GATED BRANCHES
+# The builder puts the clock gates on a tree of their own beside the
+# registers' tree and balances the two by delay buffers that it sizes before
+# repair_clock_nets splits the long trunk wire. On E11's placement that left
+# the gated groups 130 to 180 ps behind the ungated registers. Its delay
+# buffers are therefore taken out, and the two trees are balanced on measured
+# arrivals: delay buffers go ahead of the registers' tree until its mean meets
+# the gated groups' median, and ahead of each gate whose group is still early.
+# Moving a late gate up its tree was tried, and at the top the long wire that
+# it adds to the upper net made every other gate there later.
+proc remove_delay_buffers {clock_net} {
+  set removed 0
+  foreach inst [tree_cells $clock_net] {
+    if {![string match *delaybuf_* [$inst getName]]} { continue }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    odb::dbInst_destroy $inst
+    foreach load $loads {
+      $load disconnect
+      $load connect $input
+    }
+    odb::dbNet_destroy $output
+    incr removed
+  }
+  return $removed
+}
+
+# A chain of delay cells, placed at the first pin, between clock pins and
+# their net. Each cell is named from the prefix and the caller's count.
+proc delay_clock_pins {iterms count prefix counter} {
+  upvar $counter index
+  set pins [lmap iterm $iterms {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+  lassign [[lindex $iterms 0] getAvgXY] found x y
+  for {set step 0} {$step < $count} {incr step} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pins -location [list [um $x] [um $y]] \
+      -buffer_name ${prefix}_$index -net_name ${prefix}_$index
+    incr index
+  }
+}
+
+proc balance_gated_branches {clock_net} {
+  set gates [tree_gates $clock_net]
+  set gate_sinks [dict create]
+  foreach gate $gates { dict set gate_sinks $gate [tree_sinks [[$gate findITerm GCLK] getNet]] }
+  set ungated [tree_sinks $clock_net]
+
+  # The registers' tree starts where the trunk from the port splits, at the
+  # load with the most ungated registers.
+  set split $clock_net
+  while 1 {
+    set loads [signal_loads $split]
+    if {[llength $loads] != 1} { break }
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} { break }
+    set split [[$buffer findITerm Y] getNet]
+  }
+  set root_load {}
+  set most 0
+  foreach iterm [signal_loads $split] {
+    set output [[$iterm getInst] findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} { continue }
+    set count [llength [tree_sinks [$output getNet]]]
+    if {$count > $most} {
+      set most $count
+      set root_load $iterm
+    }
+  }
+  lassign [$root_load getAvgXY] found root_x root_y
+  set root_pin "[[$root_load getInst] getName]/[[$root_load getMTerm] getName]"
+
+  set delay_count 0
+  foreach round [lsearch -all [lrepeat 12 x] x] {
+    estimate_parasitics -placement
+    set means [dict create]
+    foreach gate $gates { dict set means $gate [mean [lmap sink [dict get $gate_sinks $gate] {pin_arrival $sink}]] }
+    set sorted [lsort -real [dict values $means]]
+    set target [lindex $sorted [expr {[llength $sorted] / 2}]]
+    set ungated_mean [mean [lmap sink $ungated {pin_arrival $sink}]]
+    set changed 0
+    if {$ungated_mean < $target - 10.0} {
+      set count [expr {max(1, int(round(($target - $ungated_mean) / 30.0)))}]
+      for {set step 0} {$step < $count} {incr step} {
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $root_pin] -location [list [um $root_x] [um $root_y]] \
+          -buffer_name register_clock_delay_$delay_count -net_name register_clock_delay_$delay_count
+        incr delay_count
+      }
+      incr changed
+    } else {
+      set target $ungated_mean
+      dict for {gate arrival} $means {
+        if {$arrival >= $target - 6.0} { continue }
+        set count [expr {max(1, int(round(($target - $arrival) / 15.0)))}]
+        delay_clock_pins [list [$gate findITerm CLK]] $count gate_clock_delay delay_count
+        incr changed
+      }
+    }
+    puts [format "balance round %d: gated median %.1f ps, ungated mean %.1f ps, changed %d, delay buffers %d" \
+            $round $target $ungated_mean $changed $delay_count]
+    if {!$changed} { break }
+  }
+  estimate_parasitics -placement
+}
+
+# PORT REGISTERS
+# Sign-off holds every register on a port path within 5% of the period of
+# their mean arrival. At the top they sit at the die's edges, at the ends of
+# the tree's longest wires, and T3 had them 176 ps apart. The port registers
+# of each leaf that clocks them early get delay buffers of their own, about
+# 20 ps each, until they lie within 15 ps of the mean.
+# Forward from input nets or backward from output nets, through logic, to the
+# first register of the given ones on each path.
+proc first_registers {nets sinks direction} {
+  set found [dict create]
+  set seen [dict create]
+  set side [expr {$direction eq "forward" ? "isInputSignal" : "isOutputSignal"}]
+  set next_side [expr {$direction eq "forward" ? "isOutputSignal" : "isInputSignal"}]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen $net]} { continue }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm $side]} { continue }
+      set inst [$iterm getInst]
+      if {[dict exists $sinks $inst]} { dict set found $inst [dict get $sinks $inst]; continue }
+      if {[[$inst getMaster] isBlock]} { continue }
+      if {$direction eq "forward" && "CLK" in [lmap pin [$inst getITerms] {[$pin getMTerm] getName}]} { continue }
+      foreach pin [$inst getITerms] { if {[$pin $next_side] && [$pin getNet] ne "NULL"} { lappend nets [$pin getNet] } }
+    }
+  }
+  return $found
+}
+
+proc port_registers {clock_net inputs outputs} {
+  set sinks [dict create]
+  foreach sink [tree_sinks $clock_net] { dict set sinks [$sink getInst] $sink }
+  foreach gate [tree_gates $clock_net] {
+    foreach sink [tree_sinks [[$gate findITerm GCLK] getNet]] { dict set sinks [$sink getInst] $sink }
+  }
+  set block [ord::get_db_block]
+  set found [dict create]
+  foreach {patterns direction} [list $inputs forward $outputs backward] {
+    set nets {}
+    foreach pattern $patterns {
+      foreach term [$block getBTerms] { if {[string match $pattern [$term getName]]} { lappend nets [$term getNet] } }
+    }
+    set found [dict merge $found [first_registers $nets $sinks $direction]]
+  }
+  return [dict values $found]
+}
+
+proc balance_port_registers {clock_net inputs outputs} {
+  set registers [port_registers $clock_net $inputs $outputs]
+  puts "port registers on the tree: [llength $registers]"
+  set delay_count 0
+  foreach round {0 1 2 3 4 5} {
+    estimate_parasitics -placement
+    set target [mean [lmap register $registers {pin_arrival $register}]]
+    set leaves [dict create]
+    foreach register $registers { dict lappend leaves [$register getNet] $register }
+    set changed 0
+    set worst 0.0
+    dict for {leaf members} $leaves {
+      set arrival [mean [lmap member $members {pin_arrival $member}]]
+      set worst [expr {max($worst, abs($arrival - $target))}]
+      if {$arrival >= $target - 15.0} { continue }
+      set count [expr {max(1, int(round(($target - $arrival) / 20.0)))}]
+      delay_clock_pins $members $count port_clock_delay delay_count
+      incr changed
+    }
+    puts [format "port register round %d: mean %.1f ps, worst leaf %.1f ps off, leaves delayed %d, delay buffers %d" \
+            $round $target $worst $changed $delay_count]
+    if {!$changed} { break }
+  }
+  estimate_parasitics -placement
+}
+
+# Clock arrival by group, each gate's registers and the ungated ones, at SS.
+proc report_tree_groups {file_name} {
+  set block [ord::get_db_block]
+  set clock_net [[$block findBTerm clk] getNet]
+  set groups [list ungated [tree_sinks $clock_net]]
+  foreach gate [tree_gates $clock_net] { lappend groups [$gate getName] [tree_sinks [[$gate findITerm GCLK] getNet]] }
+  set all {}
+  set file [open $file_name w]
+  foreach {name sinks} $groups {
+    set arrivals [lsort -real [lmap sink $sinks {pin_arrival $sink}]]
+    lappend all {*}$arrivals
+    puts $file [format "%-52s %5d mean %6.1f min %6.1f max %6.1f" $name [llength $arrivals] [mean $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
+  }
+  set all [lsort -real $all]
+  set count [llength $all]
+  set delay_buffers 0
+  foreach inst [tree_cells $clock_net] { if {[regexp {delaybuf_|clock_delay_} [$inst getName]]} { incr delay_buffers } }
+  puts $file [format "registers %d mean %.1f ps, 5%% %.1f, 95%% %.1f, min %.1f, max %.1f, delay buffers %d" $count [mean $all] \
+                [lindex $all [expr {int(0.05 * $count)}]] [lindex $all [expr {int(0.95 * $count)}]] [lindex $all 0] [lindex $all end] $delay_buffers]
+  close $file
 }
 
 # REPAIR AFTER THE TREE
 # Setup is repaired at SS and hold at FF, with a few picoseconds of hold kept
 # for flat timing at the top, which reads hold inside a block 4 to 6 ps worse.
+# Setup keeps a margin for global route, which cost E10 93 ps on its long
+# broadcast wires.
 proc repair_after_tree {} {
-  repair_timing -setup -repair_tns 100
+  repair_timing -setup -repair_tns 100 -setup_margin 30
   repair_timing -hold -hold_margin 6.0
   legalize
   optimize_mirroring

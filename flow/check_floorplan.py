@@ -61,6 +61,13 @@ def free_m6_tracks(facts, low, high):
     return free
 
 
+def check_outline(facts, check):
+    die, outline = facts["die"], facts["settings"]["outline"]
+    size = [die[2] - die[0], die[3] - die[1]]
+    check.expect(all(abs(a - b) < 1e-3 for a, b in zip(size, outline)),
+                 f"die {size[0]:.3f} x {size[1]:.3f} um, outline {outline[0]:.3f} x {outline[1]:.3f} um")
+
+
 def check_engine(facts, check):
     settings = facts["settings"]
     die, core = facts["die"], facts["core"]
@@ -155,6 +162,7 @@ def main():
     facts_path = pathlib.Path(sys.argv[1])
     facts = json.load(open(facts_path))
     check = Checker()
+    check_outline(facts, check)
     (check_top if facts["level"] == "ldpc_top" else check_engine)(facts, check)
     check_scan(facts, facts_path.parent / "scan_chains.txt", check)
     print(f"{facts['level']}: {check.failures} floorplan failures in {facts['odb']}")

@@ -38,21 +38,23 @@ if {$step eq "tree"} {
   # Clusters of at most 12 sinks within 25 um: with the builder's defaults E9
   # had leaf slews of 93 ps at TT against the 60 ps limit, and on this
   # placement the worst SS slew at a register's clock pin falls from 99 to
-  # 41 ps. The builder's latency balancing stays: its delay buffers ahead of
-  # the ungated tree narrow the registers' spread from 108 to 68 ps (5% to 95%)
-  # on the same placement, and -delay_buffer_derate 0 changes nothing.
+  # 41 ps. The builder's own latency balancing is then replaced by one on
+  # measured arrivals (balance_gated_branches).
   set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
   bar_all_but_clock_cells
   clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers \
     -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 25
+  set_propagated_clock [all_clocks]
+  remove_delay_buffers $clock_net
   repair_clock_nets
+  balance_gated_branches $clock_net
   restore_approved_cells
   legalize
   check_placement -verbose
 
-  set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   report_clock_skew -setup
+  report_tree_groups $out_dir/reports/5_tree_groups.txt
   write_db $out_dir/5_1_tree.odb
   exit
 }

@@ -18,13 +18,14 @@ if {$level eq "ldpc_engine"} {
 # INPUT BUFFERS
 # Every input port drives one buffer beside its pin. In E9 repair had given
 # most inputs a buffer for fanout, but disp_first and disp_valid reached logic
-# directly.
-buffer_ports -inputs
+# directly. Left to choose, the resizer took the slow hold buffer HB3xp67 for
+# all of them (E10).
+buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_R
 
 # REPAIR
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -setup_margin 30
 
 # DETAILED PLACEMENT
 legalize

@@ -6,8 +6,10 @@ read_timing_views
 read_verilog $out_dir/1_synth.v
 link_design $level
 
-# CORE SIZE
-# Scan swaps each DFFHQNxN for SDFHxN, so its area is counted before sizing.
+# OUTLINE
+# The die is fixed at RTL freeze, and the estimate below only reports the
+# utilization that it gives. Scan swaps each DFFHQNxN for SDFHxN, so its area
+# is counted too.
 set cell_area 0.0
 set macro_area 0.0
 set scan_area 0.0
@@ -25,16 +27,14 @@ foreach inst [[ord::get_db_block] getInsts] {
     set scan_area [expr {$scan_area + [um [$twin getWidth]] * [um [$twin getHeight]] - $area}]
   }
 }
+lassign $engine_die die_width die_height
+set core_width [expr {$die_width - 2 * $die_margin_x}]
+set core_height [expr {$die_height - 2 * $die_margin_y}]
 set placed_area [expr {($cell_area + $scan_area) * $engine_cell_growth + $macro_area}]
-set core_area [expr {$placed_area / $engine_util}]
-set core_height [snap [expr {sqrt($core_area * $engine_aspect)}] $y_grid]
-set core_width [snap [expr {$core_area / $core_height + $x_grid}] $x_grid]
-puts [format "cells %.1f um2, scan %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
-        $cell_area $scan_area $macro_area $core_width $core_height]
+puts [format "cells %.1f um2, scan %.1f um2, macros %.1f um2, core %.3f x %.3f um, expected utilization %.1f%%" \
+        $cell_area $scan_area $macro_area $core_width $core_height [expr {100.0 * $placed_area / ($core_width * $core_height)}]]
 
 # A thin margin keeps the outer rails' vias inside the die.
-set die_width [expr {$core_width + 2 * $die_margin_x}]
-set die_height [expr {$core_height + 2 * $die_margin_y}]
 set core_right [expr {$die_margin_x + $core_width}]
 set core_top [expr {$die_margin_y + $core_height}]
 initialize_floorplan -die_area "0 0 $die_width $die_height" \
@@ -116,6 +116,31 @@ foreach west_x [lmap x [lrange $column_x 0 end] {dbu $x}] {
 }
 puts "routing obstructions in gaps between back-to-back SRAMs: $gap_count"
 if {$gap_count != 6} { error "found $gap_count gaps between back-to-back SRAMs, not 6" }
+
+# PIN EDGES
+# The macros' pins are 24 nm squares on M4 at their pin edge. In E10 the last
+# three router violations sat at that edge of g_post[3], where M2 wires ran
+# along the macro and the M4 wires that reach its pins jogged inside it. A
+# strip beside every pin edge is blocked on M1 to M3, so that pins are reached
+# on M4 or from M5 and other wires keep clear of the edge.
+set pin_strip 0.504
+set strip_count 0
+foreach macro [find_insts fake*] {
+  set box [$macro getBBox]
+  set pin_x {}
+  foreach iterm [$macro getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} { continue }
+    lappend pin_x [[$iterm getBBox] xMin]
+  }
+  set west [expr {abs([tcl::mathfunc::min {*}$pin_x] - [$box xMin]) < abs([tcl::mathfunc::max {*}$pin_x] - [$box xMax])}]
+  set x0 [expr {$west ? [$box xMin] - [dbu $pin_strip] : [$box xMax]}]
+  set x1 [expr {$west ? [$box xMin] : [$box xMax] + [dbu $pin_strip]}]
+  foreach layer {M1 M2 M3} {
+    odb::dbObstruction_create $block [[$db getTech] findLayer $layer] $x0 [$box yMin] $x1 [$box yMax]
+  }
+  incr strip_count
+}
+puts "routing obstructions beside macro pin edges: $strip_count"
 
 # TOP BUS BAND
 # The top runs its buses on M6 along the engine edge that faces the central

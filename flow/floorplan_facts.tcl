@@ -87,7 +87,7 @@ set facts [jobj \
   m6_spacing [um [$m6 getSpacing]] m6_width [um [$m6 getWidth]] \
   supply_top_level [tcl::mathfunc::max 0 {*}$supply_levels] \
   signal_top_layer [jstr $signal_top] engine_top_layer [jstr $engine_top_layer] top_top_layer [jstr $top_top_layer] \
-  settings [jobj util $engine_util band_share $band_share halo $macro_halo max_channel $max_channel]]
+  settings [jobj util $engine_util outline [jlist [expr {$level eq "ldpc_top" ? $top_die : $engine_die}]] band_share $band_share halo $macro_halo max_channel $max_channel]]
 
 set file [open $out_dir/reports/floorplan_facts.json w]
 puts $file $facts

@@ -26,16 +26,26 @@ if {$step eq "global"} {
   # Incremental routing stopped with GRT-0229 (an edge usage of 65535) as soon
   # as setup repair removed buffers, so removal is left out. Routing the whole
   # design again after the repair instead cost 50 ps of the repaired setup.
+  # The nets that a repair changes are routed again, which moved E11's setup
+  # from +10 ps to -49 ps, so the repair is made again on the new routes, up
+  # to three times, until setup is within 5 ps.
   estimate_parasitics -global_routing
   report_stage 5_grt_before_repair
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -repair_tns 100 -skip_buffer_removal
-  repair_timing -hold -hold_margin $hold_margin
-  legalize
-  check_placement -verbose
-  global_connect
-  global_route -end_incremental -congestion_report_file $out_dir/reports/5_grt_congestion_repair.rpt
+  foreach round {1 2 3} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -repair_tns 100 -skip_buffer_removal -setup_margin 10
+    repair_timing -hold -hold_margin $hold_margin
+    legalize
+    check_placement -verbose
+    global_connect
+    global_route -end_incremental -congestion_report_file $out_dir/reports/5_grt_congestion_repair.rpt
+    estimate_parasitics -global_routing
+    set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts [format "repair round %d: setup %.1f ps, hold %.1f ps after the incremental route" $round $setup_wns $hold_wns]
+    if {$setup_wns > -5.0 && $hold_wns > -2.0} { break }
+  }
 
   # REPORTS
   estimate_parasitics -global_routing

@@ -44,8 +44,9 @@ set site asap7sc7p5t
 set row_height 0.27
 set x_grid 0.432                    ;# lcm of the 0.054 site and the 0.048 M5 pitch
 set y_grid 2.16                     ;# lcm of the 0.27 row and the 0.048 M4 pitch
-set engine_util 0.53
-set engine_aspect [expr {195.0 / 205.0}]
+set engine_die {210.384 198.720}    ;# outline fixed at RTL freeze
+set top_die {881.280 440.640}
+set engine_util 0.53                ;# placed utilization that the engine outline was sized for
 set engine_cell_growth 1.10         ;# clock tree and repair buffers on top of the scan netlist
 set die_margin_x 0.432
 set die_margin_y 1.08               ;# four rows, and a multiple of the 0.048 M4 pitch
@@ -66,8 +67,8 @@ set top_edge 4.32
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 4.32 offset 1.5}
 set m6_strap {width 0.288 spacing 0.096 pitch 4.32 offset 1.504}
-set m8_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
-set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+set m8_strap {width 2.0 spacing 1.0 pitch 6.0 offset 1.0}
+set m9_strap {width 2.0 spacing 1.0 pitch 6.0 offset 1.0}
 
 # ROUTING LAYERS
 set engine_top_layer M6

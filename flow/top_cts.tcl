@@ -41,7 +41,11 @@ if {$step eq "tree"} {
   bar_all_but_clock_cells
   clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers \
     -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 25
+  set_propagated_clock [all_clocks]
+  remove_delay_buffers $clock_net
   repair_clock_nets
+  balance_gated_branches $clock_net
+  balance_port_registers $clock_net {llr_* out_ready} {out_valid out_data* out_last}
 
   # ENGINE TREE
   # A buffer at the port drives a buffer in the central channel's middle,
@@ -87,6 +91,9 @@ if {$step eq "tree"} {
       foreach pin [dict get $columns [lindex $column_keys $column]] { $pin connect $column_net }
     }
   }
+  # The branch was built in the database, so the estimates are made again
+  # before the resizer reads them (EST-0104 otherwise).
+  estimate_parasitics -placement
   repair_clock_nets
   restore_approved_cells
 
@@ -136,6 +143,7 @@ if {$step eq "tree"} {
   global_connect
   estimate_parasitics -placement
   report_clock_skew -setup
+  report_tree_groups $out_dir/reports/5_tree_groups.txt
   lassign [report_engine_clocks $out_dir/reports/5_engine_clock_tree.txt $insertion] mean worst
   puts [format "top registers' mean clock arrival %.1f ps, engines' registers within %.1f ps of it" $mean $worst]
   write_db $out_dir/5_1_tree.odb

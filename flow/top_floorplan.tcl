@@ -8,13 +8,18 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # DIE
-# Four engines a row with plain channels between them, two rows, and the
-# height set by the 2:1 outline. What the rows leave is the central channel.
+# Four engines a row with plain channels between them, two rows, in the 2:1
+# outline fixed at RTL freeze. What the rows leave is the central channel.
 set engine [$db findMaster ldpc_engine]
 set engine_width [um [$engine getWidth]]
 set engine_height [um [$engine getHeight]]
-set die_width [snap [expr {4 * $engine_width + 3 * $engine_channel + 2 * $top_edge}] $x_grid]
-set die_height [snap [expr {$die_width / 2}] $y_grid]
+if {abs($engine_width - [lindex $engine_die 0]) > 0.001 || abs($engine_height - [lindex $engine_die 1]) > 0.001} {
+  error "engine abstract is $engine_width x $engine_height um, the outline $engine_die"
+}
+lassign $top_die die_width die_height
+if {abs($die_width - (4 * $engine_width + 3 * $engine_channel + 2 * $top_edge)) > 0.001} {
+  error "four engines, three channels and two edges do not fill the $die_width um die"
+}
 set central_channel [expr {$die_height - 2 * ($engine_height + $top_edge)}]
 puts [format "engine %.3f x %.3f um, die %.3f x %.3f um, central channel %.3f um" \
         $engine_width $engine_height $die_width $die_height $central_channel]

@@ -22,17 +22,26 @@ if {$step eq "global"} {
 
   # REPAIR
   # The incremental router stops with GRT-0229 (an edge usage of 65535) on
-  # this die, so the repairs work from the first route's parasitics, and the
-  # whole design is routed again after them, which takes under a minute.
+  # this die, so the repairs work from the last route's parasitics, and the
+  # whole design is routed again after them, which takes under a minute. In
+  # T4 that second route undid the repair of the long scan-out and dispatch
+  # wires, so the repair is made again on each new route, up to three times.
   estimate_parasitics -global_routing
   report_stage 5_grt_before_repair
-  repair_design
-  repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin
-  legalize
-  check_placement -verbose
-  global_connect
-  global_route -congestion_report_file $out_dir/reports/5_grt_congestion_repair.rpt
+  foreach round {1 2 3} {
+    repair_design
+    repair_timing -setup -repair_tns 100 -setup_margin 10
+    repair_timing -hold -hold_margin $hold_margin
+    legalize
+    check_placement -verbose
+    global_connect
+    global_route -congestion_report_file $out_dir/reports/5_grt_congestion_repair.rpt
+    estimate_parasitics -global_routing
+    set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts [format "repair round %d: setup %.1f ps, hold %.1f ps after the new route" $round $setup_wns $hold_wns]
+    if {$setup_wns > -5.0 && $hold_wns > -2.0} { break }
+  }
 
   # REPORTS
   estimate_parasitics -global_routing

@@ -31,7 +31,7 @@ module layer_sequencer
   output logic [7:0]                  message_chip_enable,
   output logic [7:0]                  message_write_enable,
   output logic [7:0][7:0]             message_address,
-  output logic [7:0]                  message_select,
+  output logic [2:0]                  message_bank,
   output logic                        message_hold_enable,
   output logic [7:0]                  message_hold_select,
   output logic [3:0]                  message_read_offset,
@@ -455,13 +455,9 @@ module layer_sequencer
   assign read_rotation = stage_info[3][13:10];
   assign read_stage1_enable = stage_valid[3];
   assign read_stage2_enable = stage_valid[4];
-  // The message read select is one-hot from flops, because it fans out to every
-  // bit of the message word.
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 8; bank++) begin
-      message_select[bank] <= stage_message_bank[4] == 3'(bank);
-    end
-  end
+  // The engine registers its own one-hot copies of the read bank, beside the
+  // row units that each copy selects for.
+  assign message_bank = stage_message_bank[4];
   assign read_enable = stage_valid[5] | stage_valid[6];
   assign read_first = stage_first[5];
   assign forward_first = stage_first[6];

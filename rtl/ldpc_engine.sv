@@ -58,7 +58,7 @@ module ldpc_engine
   logic [7:0]                    message_chip_enable;
   logic [7:0]                    message_write_enable;
   logic [7:0][7:0]               message_address;
-  logic [7:0]                    message_select;
+  logic [2:0]                    message_bank;
   /* verilator lint_off UNUSEDSIGNAL */
   logic                          message_hold_enable;     // packed store only
   logic [7:0]                    message_hold_select;
@@ -178,7 +178,7 @@ module ldpc_engine
     .message_chip_enable      (message_chip_enable),
     .message_write_enable     (message_write_enable),
     .message_address          (message_address),
-    .message_select           (message_select),
+    .message_bank             (message_bank),
     .message_hold_enable      (message_hold_enable),
     .message_hold_select      (message_hold_select),
     .message_read_offset      (message_read_offset),
@@ -284,6 +284,14 @@ module ldpc_engine
   // At 12 row units a pass is packed into 15 words, read and written through
   // holding registers.
   if (ROW_UNITS == 12) begin : g_packed
+    logic [7:0] message_select;
+
+    bank_select u_select (
+      .clk    (clk),
+      .bank   (message_bank),
+      .select (message_select)
+    );
+
     message_pack #(
       .MESSAGE_BITS (MESSAGE_BITS)
     ) u_pack (
@@ -303,11 +311,26 @@ module ldpc_engine
       .write_data    (message_write_data)
     );
   end else begin : g_direct
-    always_comb begin
-      message_selected = '0;
-      for (int bank = 0; bank < 8; bank++) begin
-        message_selected = message_selected | (message_read_data[128*bank +: MESSAGE_BITS] & {MESSAGE_BITS{message_select[bank]}});
+    // Each row unit has its own copy of the select, because a single register
+    // fanning out to every bit of the word missed setup by 58 ps (run E10).
+    for (genvar lane = 0; lane < ROW_UNITS; lane++) begin : g_lane
+      logic [7:0]               message_select;
+      logic [MESSAGE_WIDTH-1:0] message_lane;
+
+      bank_select u_select (
+        .clk    (clk),
+        .bank   (message_bank),
+        .select (message_select)
+      );
+
+      always_comb begin
+        message_lane = '0;
+        for (int bank = 0; bank < 8; bank++) begin
+          message_lane = message_lane | (message_read_data[128*bank + MESSAGE_WIDTH*lane +: MESSAGE_WIDTH] & {MESSAGE_WIDTH{message_select[bank]}});
+        end
       end
+
+      assign message_selected[MESSAGE_WIDTH*lane +: MESSAGE_WIDTH] = message_lane;
     end
 
     assign message_write_data = 128'(lane_message);

@@ -28,3 +28,9 @@ fakeregfile_64x64 = 1.2
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# OUTLINE
+# Fixed at RTL freeze: 210.384 x 198.720 um, 53% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 41808

@@ -69,3 +69,10 @@ max = 4800
 [[goal]]
 figure = "bench_lost_codewords"
 max = 0
+
+# OUTLINE
+# Fixed at RTL freeze: 881.280 x 440.640 um, a 2:1 rectangle around the eight
+# engines at 53% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 388328

@@ -221,6 +221,7 @@ module ldpc_tb;
     logic [15:0] case_id;
     logic [2:0]  engine;
     logic [15:0] sequence_number;
+    logic [31:0] last_pair;  // cycle of its last LLR pair, 0 while it loads
   } frame_t;
 
   frame_t             frames [$];
@@ -251,6 +252,14 @@ module ldpc_tb;
   localparam int SAVE_CYCLES = 200;
   localparam int LINK_CYCLES = 10;
   localparam int NEAR_WORD = 120;  // the engine may have sent its last word once this one leaves the pins
+
+  // FIRST WORD
+  // A frame that heads the output order when its engine saves it gets its credits once the
+  // engine's done status reaches the collector. Its first word is then offered exactly
+  // FIRST_WORD_CYCLES after its last LLR pair, beyond its iterations. The value covers
+  // packing, the stop decision, the 181-cycle copy and the credit loop, and was measured on
+  // the frozen RTL at 16 row units. A frame behind another one can only come later.
+  localparam int FIRST_WORD_CYCLES = 205;
 
   localparam int ENGINE_BUSY = 0;
   localparam int ENGINE_FREE = 1;
@@ -299,6 +308,8 @@ module ldpc_tb;
 
   function automatic void model_reset();
     frames.delete();
+    output_closed = -1;
+    first_offered = 1'b0;
     delivered_sequence.delete();
     model_sequence = '0;
     model_last_engine = ENGINES - 1;
@@ -337,6 +348,7 @@ module ldpc_tb;
       frame = frames.pop_back();
       frame.case_id = 16'(id);
       frame.sequence_number = model_sequence;
+      frame.last_pair = '0;
       frames.push_back(frame);
     end else begin
       for (int i = 1; i <= ENGINES; i++) begin
@@ -356,6 +368,7 @@ module ldpc_tb;
         frame.case_id = 16'(id);
         frame.engine = 3'(engine);
         frame.sequence_number = model_sequence;
+        frame.last_pair = '0;
         frames.push_back(frame);
       end
       model_loading = engine;
@@ -404,6 +417,9 @@ module ldpc_tb;
   logic [ENGINES-1:0] large_table_engines = '0;  // engines that delivered one under a table entry of 4 or more
   logic [15:0] delivered_sequence [$];           // sequence numbers of the status words taken
   logic        check_consecutive = 1'b0;
+  longint      output_closed = -1;               // last status or abort word taken, -1 before the abort word
+  logic        first_offered = 1'b0;             // word 0 of the head frame has been seen or judged
+  int          first_word_exact = 0;             // first words judged on the exact time
 
   function automatic logic large_entry(logic [23:0] table_value);
     for (int i = 0; i < 8; i++)
@@ -425,6 +441,7 @@ module ldpc_tb;
       if (data != ABORT_WORD || !last)
         fail($sformatf("first word after core reset is %h last %b, not the abort word", data, last));
       expect_abort = 1'b0;
+      output_closed = cycle;
       return;
     end
     if (frames.size() == 0) begin
@@ -483,6 +500,38 @@ module ldpc_tb;
       word_index = 0;
       frame_errors = 0;
       crc = '1;
+      output_closed = cycle;
+      first_offered = 1'b0;
+    end
+  endfunction
+
+  // Called while word 0 of the head frame has not been seen. The exact time applies when
+  // the frame before it had left the pins before this one's decode could end.
+  function automatic void check_first_word();
+    frame_t frame = frames[0];
+    longint decoded, due;
+    logic exact;
+
+    if (frame.last_pair == 0) begin
+      if (out_valid) begin
+        first_offered = 1'b1;
+        fail($sformatf("frame sequence %0d offered while its codeword still loads", frame.sequence_number));
+      end
+      return;
+    end
+    decoded = longint'(frame.last_pair) + longint'(case_iterations[int'(frame.case_id)]) * ITERATION_CYCLES;
+    due = decoded + FIRST_WORD_CYCLES;
+    exact = output_closed >= 0 && output_closed < decoded;
+    if (out_valid) begin
+      first_offered = 1'b1;
+      if (exact) first_word_exact++;
+      if (cycle < due || (exact && cycle != due))
+        fail($sformatf("frame sequence %0d (%s) first offered at cycle %0d, %s cycle %0d", frame.sequence_number,
+                       case_name[int'(frame.case_id)], cycle, exact ? "expected at" : "not before", due));
+    end else if (exact && cycle > due) begin
+      first_offered = 1'b1;
+      fail($sformatf("frame sequence %0d (%s) not offered by cycle %0d", frame.sequence_number,
+                     case_name[int'(frame.case_id)], due));
     end
   endfunction
 
@@ -573,7 +622,12 @@ module ldpc_tb;
       llr_data <= {case_llr[active_case][2*active_pair+1], case_llr[active_case][2*active_pair]};
       active_pair++;
       model_loaded_pairs++;
-      if (model_loaded_pairs == PAIRS && model_loading >= 0) engine_loaded[model_loading] = cycle;
+      if (model_loaded_pairs == PAIRS && model_loading >= 0) begin
+        frame_t frame = frames.pop_back();
+        frame.last_pair = 32'(cycle);
+        frames.push_back(frame);
+        engine_loaded[model_loading] = cycle;
+      end
     end
 
     if (job_active && active_pair >= active_count) begin
@@ -626,6 +680,7 @@ module ldpc_tb;
     if (out_valid && expect_abort) abort_seen = 1'b1;
     if (rst_n && llr_valid && llr_start) last_start_edge = edges_high;
 
+    if (core_powered_up && !expect_abort && frames.size() > 0 && word_index == 0 && !first_offered) check_first_word();
     if (out_valid && out_ready && core_powered_up) take_word(out_data, out_last);
     held = out_valid && !out_ready;
     held_data = out_data;
@@ -809,8 +864,9 @@ module ldpc_tb;
     repeat (300) @(posedge clk);
     if (out_valid) fail("out_valid is 1 with every frame delivered");
     if (expect_abort) fail("abort word never delivered");
+    if (delivered_frames > 0 && first_word_exact == 0) fail("bench: no first word was judged on the exact time");
     check_counters();
-    $display("run of %0d cycles", cycle);
+    $display("run of %0d cycles, %0d first words judged on the exact time", cycle, first_word_exact);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d checks failed", failures);
     $finish;
@@ -1299,6 +1355,15 @@ module ldpc_tb;
     end
     check_counters();
   endtask
+
+  // A failed run ends 2,000 cycles after its first failure instead of waiting out its
+  // frames, to keep the mutant runs short.
+  initial begin
+    wait (failures > 0);
+    repeat (2000) @(posedge clk);
+    $display("BENCH FAIL %0d checks failed", failures);
+    $finish;
+  end
 
   // WATCHDOG
   initial begin

@@ -1,0 +1,643 @@
+Huntsville-LDPC integration notes
+=================================
+
+Huntsville-LDPC reaches the SoC as one hard macro, ``ldpc_top``, of
+881.280 x 440.640 um. It holds eight copies of the decoding engine
+``ldpc_engine`` (210.384 x 198.720 um), which the SoC never sees on its own.
+The detector feeds LLRs in on the west edge, decoded codewords leave for the
+buffer manager on the east edge, the control bridge reaches the registers on
+the north edge, and the test port sits on the south edge. What the pins and
+registers do is specified in the interface note. These notes give what the SoC
+needs to place, clock, constrain, power and test the block, and the figures
+behind it.
+
+The block is **not signed off**. The hand-off views come from the routed
+databases of the first full pass (engine E10, top T3), and every miss that is
+still open is listed at the end with its figure. Run names (E10, T3, S-T3
+and so on) are those of the run table. Figures that we measured for these
+notes name the make target and the log or report that gave them.
+
+Outline, pins and layers
+------------------------
+
+The block is placed as delivered (R0). Its signal pins sit in the middle of
+their edges, so the SoC can reach each interface from one side.
+
+.. list-table:: Pins of ldpc_top (package LEF)
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - position (um)
+   * - west
+     - M6
+     - ``llr_valid``, ``llr_start``, ``llr_data[9:0]``
+     - y 219.6 to 221.0
+   * - east
+     - M6
+     - ``out_valid``, ``out_ready``, ``out_last``, ``out_data[63:0]``
+     - y 216.1 to 224.6
+   * - north
+     - M7
+     - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``reg_req``,
+       ``reg_write``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``, ``reg_ack``,
+       ``reg_rdata[31:0]``
+     - x 435.3 to 560.6 (``clk`` at 444.6)
+   * - south
+     - M7
+     - ``scan_en``, ``test_mode``, ``scan_in[9:0]``, ``scan_out[9:0]``
+     - x 219.4 to 662.2
+   * - top face
+     - M9
+     - ``VDD``, ``VSS``: vertical straps 1.6 um wide, 43 shapes each
+     - across the die
+
+The top routes signals on M2 to M7 and carries its supply mesh on M8 and M9.
+Its LEF therefore blocks M1 to M9 over the whole outline, and the SoC may not
+route on any of them across the block. Only the layers above M9 (V9 and Pad in
+ASAP7) are free, and the SoC uses them to land its bumps or its own supply on
+the M9 straps. Inside the block the engines keep to M1 to M6 and leave one
+third of their M6 tracks, over a band of 82.1 um, to the top's buses.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - functional mode
+     - shift mode
+     - registers
+   * - ``clk``
+     - 943 ps (1.06 GHz)
+     - 10 ns
+     - the engines and the top's core logic
+   * - ``reg_clk``
+     - 4.0 ns (250 MHz), asynchronous to ``clk``
+     - 10 ns
+     - the register port's ``reg_clk`` side
+
+The SDC assumes 28 ps of setup and 8 ps of hold uncertainty on each clock,
+which must cover the SoC's jitter. Every crossing between the two clocks is
+synchronized inside the block.
+
+We measured the clock arrival at every register of the routed databases, one
+corner a session on their extraction, midway between early and late arrival as
+the port budgets count it (make handoff,
+build/handoff/reports/clock_arrival_LEVEL_CORNER.txt). The engine figures are
+those of one engine from its own ``clk`` pin. Engines at the top add each
+engine's ``clk`` pin arrival in the top to that mean.
+
+.. list-table:: Clock arrival from the block's pin (ps)
+   :header-rows: 1
+
+   * - corner
+     - ``clk``, top registers (mean, range)
+     - ``reg_clk``, top registers (mean)
+     - engines' registers at the top
+     - engine alone, flops / SRAM clock pins (mean)
+   * - SS
+     - 722.2 (536.2 to 826.0)
+     - 112.3
+     - 738.3 to 781.5
+     - 382.2 / 296.8
+   * - TT
+     - 545.8 (410.2 to 620.7)
+     - 84.2
+     - 579.0 to 614.2
+     - 292.1 / 232.5
+   * - FF
+     - 445.8 (339.3 to 504.6)
+     - 68.4
+     - 486.0 to 515.8
+     - 240.2 / 195.1
+
+The port budgets count from the mean arrival at the block's registers, not
+from the pin. The SoC tree must therefore treat the block's ``clk`` pin as a
+sink with 722.2 ps of insertion delay at SS (545.8 at TT, 445.8 at FF) and its
+``reg_clk`` pin as one with 112.3 ps (84.2, 68.4), and balance its own
+registers on the block's ports to those arrivals at each corner. Any skew left
+between them comes out of the budgets below. The delay scales by 1.62 from FF
+to SS on ``clk`` and by 1.64 on ``reg_clk``, so a SoC tree that scales
+differently must be balanced at both ends of that range.
+
+The top's own registers spread over 290 ps at SS, and the engines' registers
+lie 16 to 59 ps after the top's mean. Inside the block these figures are
+covered by the top's sign-off and by flat timing (F1).
+
+Port budgets and interface slack
+--------------------------------
+
+Every budget is an input or output delay on the port's clock, counted from the
+mean register arrival above. The SoC's side of each path must fit in it. The
+block was timed with every input driven by ``BUFx2_ASAP7_75t_R`` and every
+output loaded with 5 fF. A weaker driver or a heavier load comes out of the
+SoC's share.
+
+The slack is what the block leaves on its side of each budget, read back from
+the package in the functional mode, and in the shift mode for the scan ports
+(make handoff-check, build/handoff/check/ldpc_top_func/timing.txt and
+ldpc_top_shift/timing.txt). Setup is taken at SS and hold at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - budget (max / min)
+     - setup slack at SS (ps)
+     - hold slack at FF (ps)
+   * - detector
+     - ``llr_valid``, ``llr_start``, ``llr_data`` in
+     - 425 ps / 0
+     - 55.7
+     - 23.7
+   * - buffer manager
+     - ``out_ready`` in
+     - 470 ps / 0
+     - 17.4
+     - 38.0
+   * - buffer manager
+     - ``out_valid``, ``out_last``, ``out_data`` out
+     - 470 ps / 0
+     - 180.4
+     - 58.6
+   * - register port
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` in
+     - 1.6 ns / 0 on ``reg_clk``
+     - 2,082.7
+     - 6.7
+   * - register port
+     - ``reg_ack``, ``reg_rdata`` out
+     - 1.6 ns / 0 on ``reg_clk``
+     - 2,158.4
+     - 62.2
+   * - resets
+     - ``rst_n``, ``reg_rst_n``
+     - asynchronous, assertion bounded at 943 ps
+     - 84.4
+     - no hold check
+   * - scan, shift mode
+     - ``scan_in`` in, ``scan_out`` out
+     - 3.0 ns / 0 (30% of 10 ns)
+     - 6,646.6 in, 6,639.3 out (partial, see Read-back of the package)
+     - 145.2 in, 202.9 out
+
+The tightest are ``out_ready`` at 17.4 ps of setup and the register port's
+inputs at 6.7 ps of hold. ``scan_en`` and ``test_mode`` are static in both
+modes and have no budget. The request fields of the register port are held
+while ``reg_req`` is 1, and ``reg_rdata`` while ``reg_ack`` is 1, as the
+four-phase protocol requires, so the SoC side only has to meet the 1.6 ns
+budgets on ``reg_clk``.
+
+Resets and sequencing
+---------------------
+
+The block has two asynchronous, active-low resets, each with its own
+synchronizer, asserted at once and released in its own clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - resets
+     - released
+   * - ``rst_n``
+     - the whole ``clk`` domain: engines, dispatcher, collector, registers and
+       counters, and it holds the register port's requests off
+     - at the eighth rising ``clk`` edge at which it is sampled high, for the
+       whole domain at once
+   * - ``reg_rst_n``
+     - the ``reg_clk`` flops of the register port only
+     - at the fourth rising ``reg_clk`` edge at which it is sampled high
+
+The SoC must:
+
+- assert both resets at power-up, because ``reg_ack`` has no defined value
+  until ``reg_rst_n`` has been low, and the core takes its reset on ``clk``
+  edges, so it is reset only once ``clk`` runs
+- keep ``test_mode`` and ``scan_en`` at 0 in the functional mode, since
+  ``test_mode`` bypasses both synchronizers
+- start no codeword before the eighth ``clk`` edge after ``rst_n`` is sampled
+  high (earlier starts are ignored), and take the abort word that the output
+  offers first after every core reset
+- raise no register request while ``reg_ack`` is 1, and repeat an access that
+  a register-side reset cut short
+
+The two resets may be asserted and released in any order and each may be used
+alone. A core reset alone loses the codewords in flight, keeps a register
+access that was already acknowledged, and carries out a pending one after the
+reset on the reset state. A register-side reset alone leaves the traffic and
+the registers untouched. No port takes a transfer while the logic behind it is
+in reset. The interface note gives the edge-by-edge behaviour and the outcome
+of every reset that meets a request.
+
+Register port
+-------------
+
+The register port is a four-phase request and acknowledge on ``reg_clk`` with
+a 16-bit byte address and 32-bit data. The requester sets ``reg_write``,
+``reg_addr`` and ``reg_wdata``, raises ``reg_req`` and holds them unchanged
+while ``reg_req`` is 1. The block synchronizes the request into ``clk``, performs
+the access in one core cycle and synchronizes the acknowledge back, which
+takes about three ``reg_clk`` and four ``clk`` cycles. After a read
+``reg_rdata`` is valid while ``reg_ack`` is 1. The requester then lowers
+``reg_req``, and ``reg_ack`` falls at the first rising ``reg_clk`` edge at
+which ``reg_req`` is 0.
+
+Across a core reset, a ``reg_ack`` already at 1 holds with its ``reg_rdata``
+until ``reg_req`` falls, and the access is not repeated. A request that has
+not been acknowledged waits, with ``reg_ack`` at 0, until the fourth rising
+``reg_clk`` edge at which ``rst_n`` is sampled high, and is then carried out
+on the reset state, so a write is not lost and a read returns reset values.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are the M9 straps of the top's mesh, 1.6 um wide at a
+21.6 um pitch for each net. The mesh drops through M8 to M5 in the channels
+and through via stacks from M9 onto the engines' M6 straps. There is one supply
+domain, and the block needs no power sequencing beyond the resets above.
+
+We assumed the plan's bump array, with VDD and VSS bumps each on a 50 um grid
+starting 25 um from the die corner, the VSS grid shifted 25 um along x, so
+that every row alternates the two nets. That gives 153 bumps on each net, each
+landed on the nearest M9 strap of its net. The SoC's real bump map must give
+each strap at least that feed.
+
+Static IR drop is limited to 2.5% of the supply on each rail for the block as
+a whole, from the bumps down to its cells. Since the drops of the levels add,
+the plan gives 1.5% to the top and 1.0% to each engine, which leaves no share
+to the SoC. The SoC must therefore hold each bump at the nominal supply, or
+count its own drop against a budget of its own.
+
+.. list-table:: Static IR drop at the workload's power, TT
+   :header-rows: 1
+
+   * - level
+     - share of the 2.5%
+     - VDD
+     - VSS
+     - run
+   * - engine
+     - 1.0%
+     - 0.92%
+     - 0.86%
+     - S-E10
+   * - top
+     - 1.5%
+     - 9.81%
+     - 11.92%
+     - S-T3, open
+   * - block, the sum
+     - 2.5%
+     - 10.73%
+     - 12.78%
+     -
+   * - left for the SoC
+     - 0
+     - -8.23 points
+     - -10.28 points
+     -
+
+The engine draws 113.6 mW on the workload at TT (S-E10), and its drop leaves
+0.08 and 0.14 points of its share unused. The top's grid is being redesigned,
+because its path from M9 down to the engines' M6 straps carries too little,
+and its worst drop lies over ``g_engine[3]`` and ``g_engine[4]``. Until a run shows
+it within 1.5%, the block exceeds its budget by 8.2 points on VDD and 10.3 on
+VSS, and nothing is left for the SoC. The top's total power was not kept from
+S-T3.
+
+Scan and test mode
+------------------
+
+In the shift mode both ``scan_en`` and ``test_mode`` are 1 and both clocks run
+at 100 MHz. ``test_mode`` routes both resets around their synchronizers, so
+the tester controls them directly. Chains never mix clocks, and the reset
+synchronizers are on no chain. Every scan flop is an ``SDFH``, whose only
+output inverts, and each chain's ``scan_out`` driver restores the polarity.
+The chains were traced through the package's netlists in the order of the
+chain reports (make handoff, build/handoff/scan/scan_chains.txt).
+
+.. list-table:: Scan chains of ldpc_top
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - of which top
+     - route
+     - inverters
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 6
+     - ``clk``
+     - 4,822 each
+     - 476
+     - top flops, then engine n's chain 0 and chain 1 (2,173 flops each)
+     - 2
+     - true
+   * - 7
+     - ``clk``
+     - 4,819
+     - 473
+     - top flops, then engine 7's chains 0 and 1
+     - 3
+     - true
+   * - 8
+     - ``clk``
+     - 475
+     - 475
+     - top flops nearest the middle of the die
+     - 1
+     - true
+   * - 9
+     - ``reg_clk``
+     - 83
+     - 83
+     - the register port's ``reg_clk`` flops
+     - 1
+     - true
+
+A full load takes 4,822 shift cycles. Each chain port leaves 30% of the shift
+period (3.0 ns) to the tester and the SoC's wiring. The capture mode is
+neither constrained nor signed off. The chains were shifted in simulation on
+the placed netlists (D3), and the trace confirms their order and polarity in
+the routed ones. The package's scan/ldpc_top_chain_order.txt gives every flop
+of every chain with its polarity, for pattern generation.
+
+Approved cell list
+------------------
+
+The product's approved list is derived from the installed kit at build time by
+``approved_cells.py``, shipped in cells/ with its command line:
+
+::
+
+    python3 approved_cells.py --kit $FLOW_HOME/platforms/asap7/lib/NLDM \
+      --gds $FLOW_HOME/platforms/asap7/gds --lef $FLOW_HOME/platforms/asap7/lef --out lists
+
+On the installed kit it approves 347 of 835 cells (130 LVT, 130 RVT, 87 SLVT)
+and keeps a clock list of 84 (24 buffers, 40 inverters, 20 clock gates), as
+``make cells`` reports in build/cells/summary.txt. The cell report of each
+routed level found 0 unapproved cells and 0 clock drivers outside the clock
+list, with 13.45% SLVT in the engine (5,277 of 39,248) and 2.97% in the top
+(561 of 18,900) (E10, T3). Any cell the SoC adds around the
+block, and any ECO inside it, must come from the same lists.
+
+Hand-off package
+----------------
+
+``make handoff`` writes the package into build/handoff from the final
+databases of both levels, and reads nothing but them, the kit and the
+project's constraints. ``make handoff-check`` then reads the package back in
+fresh ``sta`` sessions. The package's own README.txt lists the files, and
+SHA256SUMS checks them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - contents
+     - made by
+   * - gds/
+     - ``ldpc_top.gds`` with the routed engine merged under its eight
+       instances, and ``ldpc_engine.gds``
+     - copies of the flow's GDS
+   * - lef/
+     - abstracts with pins, supply pins and obstructions
+     - ``write_abstract_lef``, with the engine's M6 band opened as in the flow
+   * - lib/
+     - timing models of both levels at SS, TT and FF
+     - ``write_timing_model``, one corner a session, from the base SDC with
+       no driving cell, the top linking the engine by the model of the same
+       corner
+   * - netlist/
+     - routed netlists with scan, taps and fillers
+     - copies of ``6_final.v``
+   * - spef/
+     - parasitics of both levels at SS, TT and FF
+     - one extraction per level under three names (see below)
+   * - sdc/
+     - the functional and the shift mode of both levels
+     - the project's SDC read in OpenROAD with ``SIGNOFF_MODE`` set, then
+       ``write_sdc`` (see below)
+   * - scan/
+     - chain table, and each chain's order with the polarity at every flop
+     - traced in the package's netlists by flow/handoff_scan.py
+   * - cells/
+     - the approved-cell script and its command line
+     - copy of flow/cells/approved_cells.py
+
+Sign-off extracts each level once with the kit's single set of extraction
+rules and times that one extraction at SS, TT and FF. The flow's extraction
+gives the same resistances and capacitances (only the name escaping and the
+divider differ from sign-off's copy), so the three SPEF files of a level are
+hard links of the flow's file. The engine's SPEF must be read under each engine
+instance (``read_spef -path``).
+
+Each mode's SDC was written after ``constraints/LEVEL.sdc``, the driver file and
+the mode file had been read on the routed database, with the parasitics of all
+three corners loaded and the clock tree taken as built, as sign-off reads them.
+Every budget is then a plain number in ps, with ``-reference_pin`` naming the
+register whose clock arrival is nearest the mean at all three corners. The
+files hold no variable and need no script of the project. Each begins with a
+comment that names the script and the sources it came from.
+
+.. list-table:: Reference registers of the port budgets (make handoff, build/handoff/reports/clock_arrival_LEVEL_CORNER.txt)
+   :header-rows: 1
+
+   * - level and clock
+     - register
+     - off the mean at SS / TT / FF (ps)
+   * - ``ldpc_top``, ``clk``
+     - ``u_output_skid/out_data[63]``
+     - -1.0 / +0.4 / +1.0
+   * - ``ldpc_top``, ``reg_clk``
+     - ``u_reg_bridge/request_index[10]``
+     - -4.8 / -2.3 / -1.0
+   * - ``ldpc_engine``, ``clk``
+     - ``u_unload/ret_last``
+     - -1.9 / +0.3 / +0.9
+
+Sign-off picks the reference register of each corner alone, so its budgets and
+ours count from points a few picoseconds apart.
+
+The timing models carry ``VDD`` and ``VSS`` as input pins with no capacitance
+and no arc, because ``write_timing_model`` has no supply pins. The netlists
+leave them open. The LEF gives them as the supply pins they are.
+
+Read-back of the package
+------------------------
+
+``make handoff-check`` first checks every file against SHA256SUMS. It then
+runs one ``sta`` session for each level and mode that reads only the package
+and the kit's Liberty files. The session links the netlist (the top with the
+engine's timing model of each corner), reads the SPEF of SS, TT and FF and
+then the mode's SDC. Every message of a read step, other than three known
+warnings of the kit's own libraries, fails the check, as does a missing or
+empty file, a loaded net without parasitics or an unconnected input pin.
+Slack is reported, not judged.
+
+.. list-table:: Read-back of the package (make handoff-check, build/handoff/check/LEVEL_MODE/timing.txt)
+   :header-rows: 1
+
+   * - level, mode
+     - timed endpoints
+     - setup WNS at SS (ps)
+     - hold WNS at FF (ps)
+     - unconnected pins
+     - result
+   * - ``ldpc_top``, func
+     - 9,841
+     - -24.1 (9 endpoints, TNS -93.3)
+     - -13.8 (59 endpoints), and -7.1 at TT (23)
+     - no input, the engines' ``VDD`` and ``VSS`` (16), 389 dummy loads of
+       the tree
+     - pass
+   * - ``ldpc_top``, shift
+     - 517, with 7,816 unconstrained
+     - +392.4
+     - +6.7
+     - as above
+     - pass, partial
+   * - ``ldpc_engine``, func
+     - 10,544
+     - -58.0 (130 endpoints, TNS -3,171.8)
+     - -2.9 (15 endpoints), and -3.6 at SS (1)
+     - no input, 322 dummy loads of the tree
+     - pass
+   * - ``ldpc_engine``, shift
+     - 1,794, with 5,312 unconstrained
+     - +4,626.8
+     - -1.3 (1 endpoint)
+     - as above
+     - pass, partial
+
+In the functional mode the read-back gives the same worst slack, total and
+violating endpoints as sign-off at both levels (S-E10, S-T3), so the package
+carries the timing that sign-off judged. The shift mode is partial. With the
+kit's Liberty, OpenSTA passes no clock through a clock gate whose ``SE`` is held at
+1, so every register behind a gate is unconstrained there, and the top's
+-150.7 ps shift-mode setup miss of S-T3 (``rst_n`` into the register bridge's
+clock-gate enables) does not show. Sign-off times those registers, and a SoC
+timer that honours the gate's function will too.
+
+The check was seen to fail on bad copies of the package (logs in
+build/handoff_dev).
+With sdc/ldpc_top_func.sdc removed it stopped at the checksums. With the
+engine's SS SPEF cut in half and the checksums renewed, ``read_spef`` stopped
+it at a syntax error. With a port of the engine's functional SDC renamed, the
+three warnings of ``read_sdc`` stopped it, and with no ``sta`` at the given
+path it failed as well.
+
+What the figures rest on
+------------------------
+
+- The SRAM and register-file views are typical-only, derated 10% each way in
+  the engine's SDC. Every slack that involves a macro, and the macros' power,
+  are estimates.
+- The top was floorplanned and routed against the engine's placement-time LEF
+  and timed through the tree and routing against views of the engine after its
+  global route (T3). The package and its read-back use the routed engine's
+  views, as sign-off did (S-T3).
+- One extraction serves all three corners, since the kit has one set of
+  extraction rules.
+- The top's timing model and these notes time the engine only through its
+  model. Paths inside the engines are covered by the engine's sign-off
+  (S-E10) and by flat timing (F1).
+- The read-back uses the kit's Liberty files as shipped. Sign-off reads a
+  copy of the sequential libraries whose clock-gate arcs carry no condition,
+  so it also times the registers behind the gates in the shift mode.
+- The package was made from the constraints that sign-off read (S-E10,
+  S-T3) and the routed databases of E10 and T3, which were not rebuilt.
+- IR drop assumes the plan's bump array and the workload's activity at TT.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - run
+   * - top IR drop
+     - 9.81% on VDD and 11.92% on VSS against 1.5%, worst over ``g_engine[3]``
+       and ``g_engine[4]``, with the grid being redesigned
+     - S-T3
+   * - top DRC on the grid's via stacks
+     - M6.W.2 (345) and M7.W.2 (1,379), M6 and M7 pads wider than 0.64 um,
+       and V7.M7.EN.1 (17), in 801 of 4,005 windows
+     - S-T3c
+   * - top setup
+     - -24.1 ps at SS in the functional mode (9 of 9,718 endpoints, collector
+       ``read_pointer`` into ``stage_data``), and -150.7 ps in the shift mode
+       (4 endpoints, ``rst_n`` into the register bridge's clock-gate enables)
+     - T3, S-T3
+   * - top hold
+     - -13.8 ps at FF (59 endpoints), -7.1 ps at TT (23), scan inputs in the
+       LLR packer and dispatcher
+     - T3, S-T3
+   * - top slew
+     - 174 pins over 0.32 ns at SS, worst 0.467 ns, the return links' inputs
+     - S-T3
+   * - top clock-pin slew
+     - 153.1 ps at TT against 60 ps on 16 of 4,375 pins
+     - S-T3
+   * - top port skew
+     - 176 ps at SS against 47 ps, ``u_llr_packer/in_start`` at 564 ps
+       against the port registers' mean of 740 ps
+     - S-T3
+   * - top clock latency
+     - 42 latency-balancing delay buffers in the registers' tree and six more
+       to meet the engines
+     - T3
+   * - engine LEF at the top
+     - the routed engine's LEF blocks from y = 0.085 um, the LEF that T3 was
+       built with from y = 1.057 um, while LVS of the merged GDS passes
+     - T3, S-T3
+   * - engine setup
+     - -58.0 ps at SS, 130 of 10,474 endpoints, 3.17 ns in all, the
+       sequencer's ``message_select`` into the row units behind 91 ps of
+       clock skew
+     - E10, S-E10
+   * - engine hold
+     - -3.6 ps at SS (1 endpoint), -2.9 ps at FF (15), scan inputs fed from
+       SRAM read registers
+     - E10, S-E10
+   * - engine routing
+     - 3 router violations at the pin edge of ``g_post[3]``
+     - E10
+   * - engine clock-pin slew
+     - 147.4 ps at TT against 60 ps on 7 of 4,346 pins
+     - S-E10
+   * - engine slew and capacitance
+     - 43 pins over 0.32 ns at SS (worst 0.539 ns), and one pin at 23.79 fF
+       against 23.04 fF
+     - S-E10
+   * - flat timing
+     - -49.3 ps at SS inside the engines, and -4.9 ps of hold at FF on 3 paths
+       through the engines' boundaries
+     - F1
+   * - post-route repair
+     - the ECO stage's reroute fails, so no repair follows detailed routing
+     - E10, T3
+   * - input buffers
+     - the resizer's ``HB3xp67`` on every engine input, a slow hold buffer
+     - E10
+   * - mutants
+     - two survivors in the engine's control logic, ``u_sequencer.done``
+       stuck at 1
+     - S-E10
+   * - bench time
+     - about 60 s against the tool's 40 s guidance
+     - M3
+   * - early sign-off of the top
+     - the early run reads the placed engine's SS view at every corner, which
+       counts as a typical-only view
+     - M6
+   * - sign-off record of the top
+     - no run has recorded the top's figures yet
+     - S-T3
