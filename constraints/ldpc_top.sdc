@@ -98,13 +98,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # RESETS
 # rst_n and reg_rst_n are asynchronous. Each asserts its reset synchronizers at once (rst_n has one on each
 # clock) and is released through the synchronizer flops, or goes straight through when test_mode bypasses
-# them. The input delays give the ports a clock. In the functional mode one core period bounds the
-# assertion path. In the shift mode test_mode bypasses the synchronizers, so the resets reach flops and
-# clock-gate enables as plain inputs, timed on the 10 ns shift clocks from those input delays.
+# them. The input delays only give the ports a clock. One core period of the mode bounds the assertion
+# path: in the shift mode test_mode bypasses the synchronizers, and a reset reaches flops and clock-gate
+# enables within one 10 ns shift cycle.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$register_side 0 [get_ports reg_rst_n]
-if {$timing_mode eq "func"} {
-    set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
-}
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # Release timing comes from the synchronizer flops, so the ports carry no hold or removal check.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
