@@ -240,5 +240,48 @@ ci-top-early: ci-engine-abstract ci-top-synth
 	signoff run signoff/ldpc_top.toml --early $(TOP_OUT)/1_synth.v -D engine_tt=$(ENGINE_PLACED_LIB) \
 	  -D engine_ff=$(ENGINE_PLACED_LIB) -j 2 --out $(CI_OUT)/ci_top_early
 
+# RELEASE RUN
+# Both levels from a clean checkout to GDS, then sign-off and the project's own checks. The top runs
+# its early stages on the engine's views from its global route while the engine is in detailed
+# routing, and continues from its own global route on the routed engine's views, which leave its
+# earlier stages as they are (-o). The engine's LEF does not depend on how far the engine got. The
+# top's global route reads the long scan-out wires over the engines up to 80 ps slower than they
+# route (T3, T4), so its detailed route starts from a gate of -90 ps.
+TOP_OUT_DIR   := build/flow/ldpc_top
+ENGINE_DIR    := build/flow/ldpc_engine
+EARLY_VIEWS   := build/flow/ldpc_engine_early/abstract
+RELEASE_JOBS  ?= 6
+TOP_EARLY_ARGS = LEVEL=ldpc_top ENGINE_OUT=build/flow/ldpc_engine_early ROUTE_THREADS=6 ROUTE_SETUP_GATE_PS=-90 \
+                 -o $(EARLY_VIEWS)/ldpc_engine.lef -o $(EARLY_VIEWS)/ldpc_engine_ss.lib
+
+.PHONY: signoff release-engine release-top-early release-top release-checks
+signoff:
+	$(MAKE) cells
+	$(MAKE) LEVEL=ldpc_engine grt
+	$(MAKE) LEVEL=ldpc_engine early-views
+	$(MAKE) -j2 release-engine release-top-early
+	$(MAKE) release-top
+	$(MAKE) release-checks
+
+release-engine:
+	$(MAKE) LEVEL=ldpc_engine ROUTE_THREADS=8 route
+	$(MAKE) LEVEL=ldpc_engine final gds views cell-report
+
+release-top-early:
+	$(MAKE) $(TOP_EARLY_ARGS) route
+
+release-top:
+	$(MAKE) LEVEL=ldpc_top -o $(TOP_OUT_DIR)/5_3_grt.odb -o $(TOP_OUT_DIR)/5_4_route.odb final gds cell-report
+
+release-checks:
+	signoff run signoff/ldpc_engine.toml -j $(RELEASE_JOBS) --record --out build/signoff/ldpc_engine
+	signoff run signoff/ldpc_top.toml -j $(RELEASE_JOBS) --record --out build/signoff/ldpc_top
+	$(MAKE) flat-timing
+	$(MAKE) LEVEL=ldpc_engine scan-shift SHIFT_NETLIST=$(ENGINE_DIR)/6_final.v
+	$(MAKE) LEVEL=ldpc_top scan-shift SHIFT_NETLIST=$(TOP_OUT_DIR)/6_final.v
+	$(MAKE) four-state TOP_NETLIST=$(TOP_OUT_DIR)/6_final.v
+	$(MAKE) LEVEL=ldpc_engine check-placed CHECK_ODB=$(ENGINE_DIR)/6_final.odb
+	$(MAKE) LEVEL=ldpc_top check-placed CHECK_ODB=$(TOP_OUT_DIR)/6_final.odb
+
 # HAND-OFF VIEWS
 include flow/handoff.mk

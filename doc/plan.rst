@@ -573,8 +573,136 @@ straps through via stacks. Power enters on M9 from the SoC bump array,
 assumed as VDD and VSS bumps each on a 50 um grid, offset 25 um. The static
 drop limit of 2.5% per rail is shared as 1.5% for the top and 1.0% for each
 engine, because the drops add. For IR, a 256x128 SRAM draws 3.0 mW and a
-64x64 file 1.2 mW at full activity: 38.8 mW of macros per engine and about
-0.31 W for the block, with about 0.2 W of logic.
+64x64 file 1.2 mW at full activity: 40.8 mW of macros per engine and about
+0.33 W for the block, with about 0.2 W of logic. The workload measured
+113.6 mW an engine, 100.2 mW of it in the macros (S-E10), so the grid below is
+sized from the measured figure.
+
+Power grid
+~~~~~~~~~~
+
+The bumps feed a mesh of M8 and M9 straps over the whole core. Over each
+engine, pairs of M7 straps drop from M8 onto the engine's M6 straps, and one
+pair stands astride the middle of those straps. The top's own cells take
+their supply from the M1 and M2 rails and the M5 straps in the channels, which
+reach M8 through stacked vias.
+
+.. list-table:: Top grid
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width, spacing, pitch of a VDD and VSS pair (um)
+     - extent
+   * - M9
+     - vertical
+     - 2.0, 1.0, 6.0
+     - core
+   * - M8
+     - horizontal
+     - 2.0, 1.0, 6.0
+     - core
+   * - M7
+     - vertical
+     - 0.544, 0.072, 4.32
+     - each engine
+   * - M5
+     - vertical
+     - 0.12, 0.072, 4.32
+     - channels
+   * - M1, M2
+     - horizontal
+     - 0.018 rails
+     - rows
+
+Every crossing of two straps of one net on adjacent layers carries a via
+array. For one engine and one net that makes 2,254 V6 arrays of 28 cuts,
+1,666 V7 arrays of about 180 cuts and 1,188 V8 arrays of 306 cuts. A stack
+from M5 to M8 has four rows of cuts, so that its M6 and M7 pads are 0.288 um
+tall.
+
+The deck limits M6 and M7 shapes to 0.64 um across, and no grid shape or pad
+is wider. M8 and M9 are at their maximum width of 2.0 um, and 1.0 um is the
+least spacing the technology allows between straps that wide, so each of the
+two layers is two thirds covered.
+
+Budget
+^^^^^^
+
+- The top's share of the drop is 1.5% of 0.7 V, or 10.5 mV a rail at TT.
+- An engine draws 113.6 mW in the workload, which is 162 mA a rail.
+  The eight engines draw 1.30 A and the top's own cells 5 mA.
+- Each rail has 153 bumps, at 8.5 mA each on average.
+- The grid from the bumps to one engine may therefore present at most
+  10.5 mV / 162 mA = 65 mOhm.
+
+Drop at the engines
+^^^^^^^^^^^^^^^^^^^
+
+An engine's supply pins are its 46 M6 straps a net, each 209.5 um long. The
+static analysis draws the whole engine current through one node that is tied
+to the middle of every pin strap, so all 162 mA must reach the engine's centre
+line, 105.19 um from its west edge. Of the top's layers only M8 runs east to
+west.
+
+- M8 has 0.401 Ohm/sq and covers two thirds of the area, shared by two nets,
+  which gives 1.2 Ohm/sq for one net. The engine's own M6 straps add
+  5.7 Ohm/sq in parallel, 1.0 Ohm/sq together.
+- A net's bump columns are 50 um apart, so the centre line can lie up to
+  25 um from the nearest column on either side. In E2 and E6 the VDD columns
+  lie 26 um west and 24 um east of it.
+- With half the current from each side, across the 199 um height of the
+  engine, that crossing presents 1.0 x 25 / 199 / 2 = 62 mOhm, or 10 mV.
+
+The crossing to the centre line alone takes nearly the whole share, before
+any drop in M9 or in the vias. Under this analysis and with the bump array of
+the plan, wider straps cannot bring the drop to 1.5%, since M8 and M9 are at
+the deck's limits already. The table shows how much each part of the path holds,
+with that part made ideal in turn on the worst VDD engine.
+
+.. list-table:: Drop at E6 on VDD with one part of the path ideal (P1)
+   :header-rows: 1
+
+   * - ideal
+     - drop
+   * - none
+     - 2.02%
+   * - M9
+     - 1.28%
+   * - M8
+     - 0.47%
+   * - M7
+     - 1.60%
+   * - V6, V7 and V8
+     - 1.43%
+   * - M6 (the engine's straps)
+     - 0.35%
+
+The engine's cells draw their current along the straps, through the engine's
+M5 straps every 4.32 um, and not at the middle. With the engine's current
+spread evenly along its straps (each strap cut into 48 pieces in a copy of the
+abstract), the same grid drops 0.44% on VDD and 0.45% on VSS, and the grid it
+replaces 0.86% and 0.83% (P1).
+
+Results
+^^^^^^^
+
+.. list-table:: Static drop at the top, routed T3 database (S-T3 and P1)
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+   * - M8 and M9 1.6 um at 21.6 um, stacks from M9 to M6
+     - 9.81% at ``g_engine[3]``
+     - 11.92% at ``g_engine[4]``
+   * - this grid
+     - 2.02% at ``g_engine[6]``
+     - 2.01% at ``g_engine[3]``
+
+The top's own cells drop at most 1.21% on VDD and 1.19% on VSS (P1). Both rows use
+the workload's instance power, sign-off's layer resistances (M7 to M9 at
+0.401 Ohm/sq) and one source a bump on the M9 strap of its net.
 
 Timing budgets
 --------------
