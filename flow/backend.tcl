@@ -267,14 +267,15 @@ proc remove_delay_buffers {clock_net} {
 }
 
 # A chain of delay cells, placed at the first pin, between clock pins and
-# their net. Each cell is named from the prefix and the caller's count.
+# their net. Each cell and its net are named from the prefix and the caller's
+# count, apart, since a netlist may not give a cell and a net one name.
 proc delay_clock_pins {iterms count prefix counter} {
   upvar $counter index
   set pins [lmap iterm $iterms {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
   lassign [[lindex $iterms 0] getAvgXY] found x y
   for {set step 0} {$step < $count} {incr step} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pins -location [list [um $x] [um $y]] \
-      -buffer_name ${prefix}_$index -net_name ${prefix}_$index
+      -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
     incr index
   }
 }
@@ -322,7 +323,7 @@ proc balance_gated_branches {clock_net} {
       set count [expr {max(1, int(round(($target - $ungated_mean) / 30.0)))}]
       for {set step 0} {$step < $count} {incr step} {
         insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $root_pin] -location [list [um $root_x] [um $root_y]] \
-          -buffer_name register_clock_delay_$delay_count -net_name register_clock_delay_$delay_count
+          -buffer_name register_clock_delay_$delay_count -net_name register_clock_delay_net_$delay_count
         incr delay_count
       }
       incr changed
