@@ -740,6 +740,13 @@ dispatch queue and the register acknowledge held across a core reset). Any
 later RTL change needs a reason from a report, a review finding or a failing
 test, named in its commit.
 
+One change has followed. E10's worst setup path (-58.0 ps) ran from the
+sequencer's one-hot message-bank select, one register fanning out to every bit
+of the message word across the engine. Each row unit now registers its own
+copy of the select from the bank number that the sequencer holds a cycle
+earlier (``bank_select``), which changes no cycle at the engine's ports and
+adds 120 flops (commit a8ddb3b).
+
 The outline follows from the engine at 53% utilization ((cells + macros) /
 core) with that RTL.
 
