@@ -49,7 +49,7 @@ endef
 
 .DELETE_ON_ERROR:
 
-.PHONY: all cells synth floorplan pdn gpl place abstract ci-place check-placed check-floorplan scan-shift four-state pictures layout-picture clean FORCE
+.PHONY: all cells synth floorplan pdn gpl place abstract ci-place check-placed check-floorplan scan-shift four-state pictures layout-picture ir-picture clean FORCE
 all: place
 
 # CELL LISTS
@@ -173,6 +173,12 @@ pictures: $(OUT)/4_2_place.odb
 	@mkdir -p doc/pictures
 	$(KLAYOUT_PYTHON) flow/pictures.py $(OUT)/4_2_place.def doc/pictures/$(LEVEL)_place.png \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(REPORT_LEFS)
+
+# The top's static drop as sign-off's ir check left it.
+IR_RUN ?= build/signoff/ldpc_top
+ir-picture:
+	$(KLAYOUT_PYTHON) flow/ir_picture.py --vdd $(IR_RUN)/ir/VDD.voltage.csv --vss $(IR_RUN)/ir/VSS.voltage.csv \
+	  --sources signoff/ldpc_top.toml --png doc/pictures/ldpc_top_ir.png
 
 layout-picture: $(OUT)/6_final.gds
 	@mkdir -p doc/pictures

@@ -704,6 +704,12 @@ The top's own cells drop at most 1.21% on VDD and 1.19% on VSS (P1). Both rows u
 the workload's instance power, sign-off's layer resistances (M7 to M9 at
 0.401 Ohm/sq) and one source a bump on the M9 strap of its net.
 
+.. figure:: pictures/ldpc_top_ir.png
+
+   Static drop of this grid on T4, VDD above and VSS below, as sign-off's ir
+   check left it (S-T4b), drawn by ``make ir-picture``. The analysis takes each
+   engine as one node, so an engine shows a single figure.
+
 Timing budgets
 --------------
 

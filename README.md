@@ -25,7 +25,9 @@ copies, repair rounds at global route and a new top power grid (E11, T4):
   violations left, when the machine ran out of memory. It has no routed
   database, views or GDS.
 - T4 was built on E11's views from its global route, with the new grid and
-  tree (see its record in runs/index.rst for how far it got).
+  tree. It routed with 0 violations, at -39.8 ps setup and -29.8 ps hold,
+  and sign-off's grid, routing and power pass on it, while its static drop is
+  2.03% and 2.01% (S-T4, S-T4b).
 - The release run (`make signoff`) is written but has not been run yet.
 
 Every figure below names its run.
@@ -35,10 +37,10 @@ Every figure below names its run.
 | target | limit | result | run |
 | --- | --- | --- | --- |
 | core clock, engine | 943 ps at SS, 28 ps uncertainty, 5% OCV | routed: setup WNS -58.0 ps, TNS -3,172 ps (E10); closure pass: +22.8 ps after the tree, +10.2 ps at global route, not routed | E10, S-E10, E11 |
-| core clock, top | 943 ps at SS | setup WNS -24.1 ps, TNS -93 ps routed, on the engine's early views | T3 |
+| core clock, top | 943 ps at SS | routed on the engine's early views: setup WNS -24.1 ps, TNS -93 ps (T3); -39.8 ps, TNS -87 ps (T4) | T3, T4 |
 | across the hierarchy | 943 ps at SS | flat: -49.3 ps at SS, inside the engines; paths through the engine boundaries +25.3 ps | F1 |
 | hold at FF, engine | no violation | routed: -2.9 ps at FF and -3.6 ps at SS, on scan inputs; +1.2 ps at the macro inputs (E10); closure pass: +3.4 ps after the tree, +6.0 ps at global route | E10, S-E10, E11 |
-| hold at FF, top | no violation | -13.8 ps routed, 1,608 hold buffers; -4.9 ps on 3 paths through the engine boundaries | T3, F1 |
+| hold at FF, top | no violation | -13.8 ps routed, 1,608 hold buffers; -4.9 ps on 3 paths through the engine boundaries (T3, F1); -29.8 ps on T4, engine 0's return words, with the engines 20 to 55 ps before the top's mean once routed | T3, F1, T4 |
 | clock tree, engine | registers balanced, clock-pin slew 60 ps at TT | 5% to 95% of the registers within 445 to 479 ps at SS after the tree (E10: 450 to 518), 142 delay cells; slew at TT 147 ps routed on 7 pins (E10), not measured routed in the closure pass | E10, S-E10, E11 |
 | clock balance, top | engines' registers at the top registers' mean | within 23.9 ps, mean arrival 821 ps at SS (T2: 935 ps, engines 120 to 185 ps off) | T3 |
 | port budgets and clocks | LLR in 425 ps, buffer manager 470 ps, register port 1.6 ns at 250 MHz, shift 100 MHz | written in the SDC; the sign-off checks of constraints pass at the engine | S-E10 |
@@ -54,7 +56,7 @@ Every figure below names its run.
 | free M6 tracks in the engine band | one third | 33.9% (1,054 of 3,105), no engine M6 signal wire in the band | E10 |
 | engine cells | about 22,000 | 32,016 synthesized with the select copies (44,000 locked bound); 31,673 in E10 | E11 |
 | top cells | about 12,000 | 13,578 synthesized | T3 |
-| static IR drop | 2.5% per rail (1.5% top, 1.0% engine) | engine 0.92% VDD, 0.86% VSS at 113.6 mW (TT, workload); top 9.81% VDD, 11.92% VSS with the old grid (S-T3), 2.02% and 2.01% with the new grid in a design-time analysis on T3's database | S-E10, S-T3, P1 |
+| static IR drop | 2.5% per rail (1.5% top, 1.0% engine) | engine 0.92% VDD, 0.86% VSS at 113.6 mW (TT, workload); top 9.81% VDD, 11.92% VSS with the old grid (S-T3), 2.03% and 2.01% with the new grid on T4 | S-E10, S-T3, S-T4b |
 | sign-off, engine | SIGNOFF PASS | 21 checks pass; routing, slack, clocks and electrical fail, each listed in signoff/pending; gate-level simulation passes after the bench fix | S-E10, S-E10b |
 | sign-off, top | SIGNOFF PASS | lock, size, design, bench, placement, crossings, coverage, grid, corners, power, constrained, exceptions, sdc, LVS and routing pass, and structure, equiv, rtl and gatesim after the fixes; macros, electrical, slack, clocks and IR fail, and DRC fails on the top grid's via stacks (M6 and M7 pads wider than 0.64 um, 17 V7 enclosures); each is listed in signoff/pending | S-T3, S-T3b |
 | scan chains | every flop on a chain, chains by clock | 10 top chains, chains 0 to 7 through both engine chains (4,819 to 4,822 flops), shifted clean | D3 |
@@ -78,12 +80,16 @@ figure and cause.
   reworked outside the chain; `final` reads the routed database.
 - **Top power grid.** The new grid (M8 and M9 at 2 um on a 6 um pitch, M7
   pairs over each engine) takes the top's drop from 9.81% and 11.92% to 2.02%
-  and 2.01% in a design-time analysis (P1), against 1.5%. Sign-off draws each
+  and 2.01% in a design-time analysis (P1), and sign-off measured 2.03% and
+  2.01% on T4 (S-T4b), against 1.5%. Sign-off draws each
   engine's current at the middle of its M6 straps, and carrying 162 mA there
   through M8 alone costs about 10 mV; M8 and M9 are already at the deck's
   widest straps. The grid's via pads are within the deck's widths in the
-  1,003 windows checked (P1). Sign-off's own `ir`, `grid` and `drc` on a
-  routed top with this grid are still to run.
+  1,003 windows checked (P1), and sign-off's `grid` passes on T4; its `drc`
+  has not run on a top with this grid.
+- **Top clocks on T4.** Port registers are 75.7 ps apart at SS against 47 ps
+  (T3: 176 ps) and 18 clock pins have over 60 ps of slew at TT, 208.7 ps at
+  worst (S-T4). No post-route repair ran.
 - **Shift-mode reset bound.** The resets' assertion path is bounded by one
   core period of each mode, 10 ns in the shift mode, which the locked
   max_delay_ns of 0.943 ns (stated for the crossings) does not allow; the
