@@ -8,9 +8,9 @@ check and a status word. It targets ASAP7 at 943 ps (SS, 0.63 V, 100 C) with
 the product's approved cell list. Each engine holds 16 row units and 16 SRAM
 macros, and the block holds 128 macros.
 
-![routed top level](doc/pictures/ldpc_top_layout.png)
+![routed top level, T3](doc/pictures/ldpc_top_layout.png)
 
-![routed engine](doc/pictures/ldpc_engine_layout.png)
+![routed engine, E10](doc/pictures/ldpc_engine_layout.png)
 
 The design is **not signed off**. The RTL is frozen at commit ab87280 (see
 the plan's section RTL freeze, with the block outline), with one change since
