@@ -54,19 +54,18 @@ $(OUT)/5_4_route.odb: $(OUT)/5_3_grt.odb $(call stage,route)
 	@tail -3 $(OUT)/reports/5_route_drc.txt
 
 # POST-ROUTE ECO
-# Slew, setup and hold are repaired on the routed database's own parasitics,
-# and the changed nets are routed again. Not in the chain yet: its reroute has
-# failed both ways it was tried (runs E10 and T3), so final reads the routed
-# database.
+# Setup and hold are repaired on the routed database's own extraction by
+# threshold-voltage swaps alone, which keep every wire. The top's engine
+# views are an input.
 eco: $(OUT)/5_5_eco.odb
-$(OUT)/5_5_eco.odb: $(OUT)/5_4_route.odb flow/eco.tcl
-	NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl \
-	  > $(OUT)/logs/5_5_eco.log 2>&1 || (tail -20 $(OUT)/logs/5_5_eco.log; exit 1)
-	@cat $(OUT)/reports/5_eco_drc.txt
+$(OUT)/5_5_eco.odb: $(OUT)/5_4_route.odb flow/eco.tcl $(BACKEND)
+	ECO_STEP=extract $(call openroad,flow/eco.tcl,5_5_eco_extract)
+	ECO_STEP=swap $(call openroad,flow/eco.tcl,5_5_eco)
+	@head -9 $(OUT)/reports/5_eco_timing.txt; tail -1 $(OUT)/reports/5_eco_timing.txt
 
 # FILL AND FINAL FILES
 final: $(OUT)/6_final.odb
-$(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v $(OUT)/6_final.spef &: $(OUT)/5_4_route.odb $(call stage,finish)
+$(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v $(OUT)/6_final.spef &: $(OUT)/5_5_eco.odb $(call stage,finish)
 	$(call openroad,$(call stage,finish),6_final)
 	@head -11 $(OUT)/reports/6_final_timing.txt
 

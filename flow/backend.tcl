@@ -89,6 +89,18 @@ proc worst_slack_at {pins side} {
   return $worst
 }
 
+# Masters of the logic cells, one entry an instance, without macros, taps and
+# fillers.
+proc logic_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} { continue }
+    lappend masters $master
+  }
+  return $masters
+}
+
 # REPORTS
 # One summary line a figure goes to the stage's report, ahead of the paths.
 proc report_stage {stage} {
@@ -104,9 +116,7 @@ proc report_stage {stage} {
   lappend summary "hold_buffers $hold_buffers"
   set cells 0
   set area 0.0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} { continue }
+  foreach master [logic_masters] {
     incr cells
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }

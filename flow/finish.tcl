@@ -2,7 +2,7 @@ source flow/settings.tcl
 source flow/open.tcl
 source flow/backend.tcl
 
-read_db $out_dir/5_4_route.odb
+read_db $out_dir/5_5_eco.odb
 set_thread_count $threads
 set block [ord::get_db_block]
 

@@ -70,7 +70,7 @@ proc read_top_views {} {
 # CLOCK BALANCE
 # Each engine's clk pin against the top's registers, at SS. The engine's
 # registers lag its pin by the insertion delay that its view carries.
-proc report_engine_clocks {file_name insertion} {
+proc engine_clock_offsets {insertion} {
   set arrivals {}
   foreach pin [all_registers -clock_pins] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
@@ -78,18 +78,25 @@ proc report_engine_clocks {file_name insertion} {
     lappend arrivals [get_property $pin arrival_max_rise]
   }
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set offsets {}
+  foreach inst [find_insts ldpc_engine] {
+    set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    dict set offsets [$inst getName] [list $arrival [expr {$arrival + $insertion - $mean}]]
+  }
+  return [list [llength $arrivals] $mean $offsets]
+}
+
+proc report_engine_clocks {file_name insertion} {
+  lassign [engine_clock_offsets $insertion] registers mean offsets
   set file [open $file_name w]
-  puts $file [format "top registers: %d, mean clock arrival at SS %.1f ps" [llength $arrivals] $mean]
+  puts $file [format "top registers: %d, mean clock arrival at SS %.1f ps" $registers $mean]
   puts $file [format "engine insertion delay from its view: %.1f ps" $insertion]
   puts $file [format "%-24s %10s %12s %10s" engine clk_pin_ps registers_ps offset_ps]
   set worst 0.0
-  foreach inst [find_insts ldpc_engine] {
-    set name [$inst getName]
-    set arrival [get_property [get_pins $name/clk] arrival_max_rise]
-    set registers [expr {$arrival + $insertion}]
-    set offset [expr {$registers - $mean}]
+  dict for {name figures} $offsets {
+    lassign $figures arrival offset
     set worst [expr {max($worst, abs($offset))}]
-    puts $file [format "%-24s %10.1f %12.1f %10.1f" $name $arrival $registers $offset]
+    puts $file [format "%-24s %10.1f %12.1f %10.1f" $name $arrival [expr {$arrival + $insertion}] $offset]
   }
   close $file
   return [list $mean $worst]

@@ -3,7 +3,7 @@ source flow/open.tcl
 source flow/backend.tcl
 source flow/top_backend.tcl
 
-read_db $out_dir/5_4_route.odb
+read_db $out_dir/5_5_eco.odb
 set_thread_count $threads
 
 fill_and_write
