@@ -598,39 +598,24 @@ Open items
      - the routed engine's LEF blocks from y = 0.085 um, the LEF that T3 was
        built with from y = 1.057 um, while LVS of the merged GDS passes
      - T3, S-T3
-   * - engine setup
-     - -58.0 ps at SS, 130 of 10,474 endpoints, 3.17 ns in all, the
-       sequencer's ``message_select`` into the row units behind 91 ps of
-       clock skew
-     - E10, S-E10
-   * - engine hold
-     - -3.6 ps at SS (1 endpoint), -2.9 ps at FF (15), scan inputs fed from
-       SRAM read registers
-     - E10, S-E10
-   * - engine routing
-     - 3 router violations at the pin edge of ``g_post[3]``
-     - E10
+   * - engine routing and LVS
+     - 3 M4 shorts at the pin edge of ``g_post[3]``, one of them between VSS
+       and ``g_post[3].u_ram/macro_data[24]``, which LVS reports
+     - S-E11
    * - engine clock-pin slew
-     - 147.4 ps at TT against 60 ps on 7 of 4,346 pins
-     - S-E10
-   * - engine slew and capacitance
-     - 43 pins over 0.32 ns at SS (worst 0.539 ns), and one pin at 23.79 fF
-       against 23.04 fF
-     - S-E10
+     - 61.2 ps at TT against 60 ps on 5 of 4,466 pins
+     - S-E11
+   * - engine slew
+     - 12 pins over 0.32 ns at SS (worst 0.366 ns), one at TT and at FF
+     - S-E11
    * - flat timing
      - -49.3 ps at SS inside the engines, and -4.9 ps of hold at FF on 3 paths
        through the engines' boundaries
      - F1
    * - post-route repair
-     - the ECO stage's reroute fails, so no repair follows detailed routing
-     - E10, T3
-   * - input buffers
-     - the resizer's ``HB3xp67`` on every engine input, a slow hold buffer
-     - E10
-   * - mutants
-     - two survivors in the engine's control logic, ``u_sequencer.done``
-       stuck at 1
-     - S-E10
+     - threshold-voltage swaps only, since a reroute costs about as much as
+       the first route; misses that need a buffer stay
+     - E11b
    * - bench time
      - about 60 s against the tool's 40 s guidance
      - M3

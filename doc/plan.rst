@@ -727,6 +727,17 @@ Timing budgets
 - Hold at FF at the macro inputs is met by hanging the macro clock pins on a
   tree branch about 35 ps ahead of the flops that drive them.
 - Crossings between ``reg_clk`` and ``clk`` are bounded at one core period.
+- Repair after detailed routing changes cells only to a twin of another
+  threshold voltage, which keeps every wire. A new buffer would need a
+  reroute, and on the engine the router's first three iterations sweep the
+  whole die however few nets are open (about 70 minutes, E11b). Slew and
+  hold misses that need buffers must therefore be closed before detailed
+  routing, with margin for the step from global to detailed routing.
+- The top's tree is balanced on the engine's views from its global route,
+  whose insertion delay is 38 ps longer at SS than the routed engine's
+  (E11b). The ECO stage moves engine-only trunk buffers to the slower
+  threshold voltage until the engines' registers sit within 5 ps of the top
+  registers' mean at SS.
 
 Verification
 ------------
