@@ -12,8 +12,8 @@ needs to place, clock, constrain, power and test the block, and the figures
 behind it.
 
 The block is **not signed off**. The hand-off views come from the routed
-databases of the first full pass (engine E10, top T3), and every miss that is
-still open is listed at the end with its figure. Run names (E10, T3, S-T3
+databases of the closure pass (engine E11, top T4e, package H2), and every
+miss that is still open is listed at the end with its figure. Run names (E11, T4e, S-T4e
 and so on) are those of the run table. Figures that we measured for these
 notes name the make target and the log or report that gave them.
 
@@ -99,33 +99,33 @@ engine's ``clk`` pin arrival in the top to that mean.
      - engines' registers at the top
      - engine alone, flops / SRAM clock pins (mean)
    * - SS
-     - 722.2 (536.2 to 826.0)
-     - 112.3
-     - 738.3 to 781.5
-     - 382.2 / 296.8
+     - 708.4 (662.4 to 875.1)
+     - 112.6
+     - 770.2 to 811.5
+     - 368.0 / 284.7
    * - TT
-     - 545.8 (410.2 to 620.7)
-     - 84.2
-     - 579.0 to 614.2
-     - 292.1 / 232.5
+     - 536.9 (501.8 to 683.4)
+     - 84.5
+     - 586.5 to 618.1
+     - 276.2 / 219.4
    * - FF
-     - 445.8 (339.3 to 504.6)
-     - 68.4
-     - 486.0 to 515.8
-     - 240.2 / 195.1
+     - 439.2 (409.8 to 572.1)
+     - 68.6
+     - 478.5 to 503.5
+     - 224.1 / 182.1
 
 The port budgets count from the mean arrival at the block's registers, not
 from the pin. The SoC tree must therefore treat the block's ``clk`` pin as a
-sink with 722.2 ps of insertion delay at SS (545.8 at TT, 445.8 at FF) and its
-``reg_clk`` pin as one with 112.3 ps (84.2, 68.4), and balance its own
+sink with 708.4 ps of insertion delay at SS (536.9 at TT, 439.2 at FF) and its
+``reg_clk`` pin as one with 112.6 ps (84.5, 68.6), and balance its own
 registers on the block's ports to those arrivals at each corner. Any skew left
-between them comes out of the budgets below. The delay scales by 1.62 from FF
+between them comes out of the budgets below. The delay scales by 1.61 from FF
 to SS on ``clk`` and by 1.64 on ``reg_clk``, so a SoC tree that scales
 differently must be balanced at both ends of that range.
 
-The top's own registers spread over 290 ps at SS, and the engines' registers
-lie 16 to 59 ps after the top's mean. Inside the block these figures are
-covered by the top's sign-off and by flat timing (F1).
+The top's own registers spread over 213 ps at SS, and the engines' registers
+lie 62 to 103 ps after the top's mean (H2). Inside the block these figures are
+covered by the top's sign-off and by flat timing (F2).
 
 Port budgets and interface slack
 --------------------------------
@@ -152,41 +152,40 @@ ldpc_top_shift/timing.txt). Setup is taken at SS and hold at FF.
    * - detector
      - ``llr_valid``, ``llr_start``, ``llr_data`` in
      - 425 ps / 0
-     - 55.7
-     - 23.7
+     - 24.2
+     - 14.2
    * - buffer manager
      - ``out_ready`` in
      - 470 ps / 0
-     - 17.4
-     - 38.0
+     - 5.8
+     - 3.0
    * - buffer manager
      - ``out_valid``, ``out_last``, ``out_data`` out
      - 470 ps / 0
-     - 180.4
-     - 58.6
+     - 90.2
+     - 52.8
    * - register port
      - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` in
      - 1.6 ns / 0 on ``reg_clk``
-     - 2,082.7
-     - 6.7
+     - 2,159.1
+     - 26.5
    * - register port
      - ``reg_ack``, ``reg_rdata`` out
      - 1.6 ns / 0 on ``reg_clk``
-     - 2,158.4
-     - 62.2
+     - 2,150.6
+     - 67.7
    * - resets
      - ``rst_n``, ``reg_rst_n``
      - asynchronous, assertion bounded at 943 ps
-     - 84.4
+     - 107.2
      - no hold check
    * - scan, shift mode
      - ``scan_in`` in, ``scan_out`` out
      - 3.0 ns / 0 (30% of 10 ns)
-     - 6,646.6 in, 6,639.3 out (partial, see Read-back of the package)
-     - 145.2 in, 202.9 out
+     - 6,642.9 in, 6,579.1 out (partial, see Read-back of the package)
+     - 147.9 in, 248.8 out
 
-The tightest are ``out_ready`` at 17.4 ps of setup and the register port's
-inputs at 6.7 ps of hold. ``scan_en`` and ``test_mode`` are static in both
+The tightest are ``out_ready`` at 5.8 ps of setup and 3.0 ps of hold. ``scan_en`` and ``test_mode`` are static in both
 modes and have no budget. The request fields of the register port are held
 while ``reg_req`` is 1, and ``reg_rdata`` while ``reg_ack`` is 1, as the
 four-phase protocol requires, so the SoC side only has to meet the 1.6 ns
@@ -285,30 +284,31 @@ count its own drop against a budget of its own.
      - 1.0%
      - 0.92%
      - 0.86%
-     - S-E10
+     - S-E11
    * - top
      - 1.5%
-     - 9.81%
-     - 11.92%
-     - S-T3, open
+     - 2.03%
+     - 2.01%
+     - S-T4e, open
    * - block, the sum
      - 2.5%
-     - 10.73%
-     - 12.78%
+     - 2.95%
+     - 2.87%
      -
    * - left for the SoC
      - 0
-     - -8.23 points
-     - -10.28 points
+     - -0.45 points
+     - -0.37 points
      -
 
-The engine draws 113.6 mW on the workload at TT (S-E10), and its drop leaves
-0.08 and 0.14 points of its share unused. The top's grid is being redesigned,
-because its path from M9 down to the engines' M6 straps carries too little,
-and its worst drop lies over ``g_engine[3]`` and ``g_engine[4]``. Until a run shows
-it within 1.5%, the block exceeds its budget by 8.2 points on VDD and 10.3 on
-VSS, and nothing is left for the SoC. The top's total power was not kept from
-S-T3.
+The engine draws 113.9 mW on the workload at TT (S-E11), and its drop leaves
+0.08 and 0.14 points of its share unused. The top's new grid (M8 and M9 at
+2 um on a 6 um pitch, M7 pairs over each engine) took its drop from 9.81% and
+11.92% (S-T3) to 2.03% and 2.01%, worst over ``g_engine[6]`` and
+``g_engine[3]``. Sign-off draws each engine's current at the middle of its M6
+straps, and M8 and M9 are already at the deck's widest straps, so the block
+exceeds its budget by 0.45 points on VDD and 0.37 on VSS, and nothing is left
+for the SoC.
 
 Scan and test mode
 ------------------
@@ -382,8 +382,8 @@ On the installed kit it approves 347 of 835 cells (130 LVT, 130 RVT, 87 SLVT)
 and keeps a clock list of 84 (24 buffers, 40 inverters, 20 clock gates), as
 ``make cells`` reports in build/cells/summary.txt. The cell report of each
 routed level found 0 unapproved cells and 0 clock drivers outside the clock
-list, with 13.45% SLVT in the engine (5,277 of 39,248) and 2.97% in the top
-(561 of 18,900) (E10, T3). Any cell the SoC adds around the
+list, with 12.75% SLVT in the engine (5,103 of 40,011) and 3.82% in the top
+(732 of 19,160) (E11b, T4e). Any cell the SoC adds around the
 block, and any ECO inside it, must come from the same lists.
 
 Hand-off package
@@ -491,37 +491,34 @@ Slack is reported, not judged.
      - result
    * - ``ldpc_top``, func
      - 9,841
-     - -24.1 (9 endpoints, TNS -93.3)
-     - -13.8 (59 endpoints), and -7.1 at TT (23)
-     - no input, the engines' ``VDD`` and ``VSS`` (16), 389 dummy loads of
-       the tree
+     - +4.6
+     - -38.0 (38 endpoints, TNS -642.0), and -11.6 at TT (1)
+     - no input, the engines' ``VDD`` and ``VSS`` (16), 378 outputs
      - pass
    * - ``ldpc_top``, shift
-     - 517, with 7,816 unconstrained
-     - +392.4
-     - +6.7
+     - 533, with 7,816 unconstrained
+     - +733.3
+     - +8.9
      - as above
      - pass, partial
    * - ``ldpc_engine``, func
-     - 10,544
-     - -58.0 (130 endpoints, TNS -3,171.8)
-     - -2.9 (15 endpoints), and -3.6 at SS (1)
-     - no input, 322 dummy loads of the tree
+     - 10,784
+     - +2.4
+     - +0.7
+     - no input, 317 outputs
      - pass
    * - ``ldpc_engine``, shift
-     - 1,794, with 5,312 unconstrained
-     - +4,626.8
-     - -1.3 (1 endpoint)
+     - 1,849, with 5,423 unconstrained
+     - +9,069.5
+     - +6.0
      - as above
      - pass, partial
 
 In the functional mode the read-back gives the same worst slack, total and
-violating endpoints as sign-off at both levels (S-E10, S-T3), so the package
+violating endpoints as sign-off at both levels (S-E11, S-T4e), so the package
 carries the timing that sign-off judged. The shift mode is partial. With the
 kit's Liberty, OpenSTA passes no clock through a clock gate whose ``SE`` is held at
-1, so every register behind a gate is unconstrained there, and the top's
--150.7 ps shift-mode setup miss of S-T3 (``rst_n`` into the register bridge's
-clock-gate enables) does not show. Sign-off times those registers, and a SoC
+1, so every register behind a gate is unconstrained there. Sign-off times those registers, and a SoC
 timer that honours the gate's function will too.
 
 The check was seen to fail on bad copies of the package (logs in
@@ -538,20 +535,20 @@ What the figures rest on
 - The SRAM and register-file views are typical-only, derated 10% each way in
   the engine's SDC. Every slack that involves a macro, and the macros' power,
   are estimates.
-- The top was floorplanned and routed against the engine's placement-time LEF
-  and timed through the tree and routing against views of the engine after its
-  global route (T3). The package and its read-back use the routed engine's
-  views, as sign-off did (S-T3).
+- The top was floorplanned, built and routed on the views of the engine after
+  its global route (T4), whose LEF equals the routed engine's. Its ECO stage,
+  final files, the package and its read-back use the routed engine's views,
+  as sign-off did (T4e, S-T4e).
 - One extraction serves all three corners, since the kit has one set of
   extraction rules.
 - The top's timing model and these notes time the engine only through its
   model. Paths inside the engines are covered by the engine's sign-off
-  (S-E10) and by flat timing (F1).
+  (S-E11) and by flat timing (F2).
 - The read-back uses the kit's Liberty files as shipped. Sign-off reads a
   copy of the sequential libraries whose clock-gate arcs carry no condition,
   so it also times the registers behind the gates in the shift mode.
-- The package was made from the constraints that sign-off read (S-E10,
-  S-T3) and the routed databases of E10 and T3, which were not rebuilt.
+- The package was made from the constraints that sign-off read (S-E11,
+  S-T4e) and the final databases of E11 and T4e (H2), which were not rebuilt.
 - IR drop assumes the plan's bump array and the workload's activity at TT.
 
 Open items
@@ -564,40 +561,33 @@ Open items
      - figure
      - run
    * - top IR drop
-     - 9.81% on VDD and 11.92% on VSS against 1.5%, worst over ``g_engine[3]``
-       and ``g_engine[4]``, with the grid being redesigned
-     - S-T3
-   * - top DRC on the grid's via stacks
-     - M6.W.2 (345) and M7.W.2 (1,379), M6 and M7 pads wider than 0.64 um,
-       and V7.M7.EN.1 (17), in 801 of 4,005 windows
-     - S-T3c
-   * - top setup
-     - -24.1 ps at SS in the functional mode (9 of 9,718 endpoints, collector
-       ``read_pointer`` into ``stage_data``), and -150.7 ps in the shift mode
-       (4 endpoints, ``rst_n`` into the register bridge's clock-gate enables)
-     - T3, S-T3
+     - 2.03% on VDD and 2.01% on VSS against 1.5%, worst over ``g_engine[6]``
+       and ``g_engine[3]``
+     - S-T4e
+   * - top DRC on the grid
+     - the old grid's via-stack markers (M6.W.2, M7.W.2, V7.M7.EN.1) are gone
+       in the windows checked; see S-T4e for the new grid's full run
+     - P1, S-T4e
    * - top hold
-     - -13.8 ps at FF (59 endpoints), -7.1 ps at TT (23), scan inputs in the
-       LLR packer and dispatcher
-     - T3, S-T3
+     - -38.0 ps at FF (38 endpoints, 0.642 ns in all) and -11.6 ps at TT, the
+       engines' return words into their return links
+     - T4e, S-T4e
    * - top slew
-     - 174 pins over 0.32 ns at SS, worst 0.467 ns, the return links' inputs
-     - S-T3
+     - 227 pins over 0.32 ns at SS, worst 0.480 ns, the dispatch stages'
+       channel wires; 6 at TT, 2 at FF
+     - S-T4e
    * - top clock-pin slew
-     - 153.1 ps at TT against 60 ps on 16 of 4,375 pins
-     - S-T3
+     - 208.7 ps at TT against 60 ps on 24 of 4,375 pins
+     - S-T4e
    * - top port skew
-     - 176 ps at SS against 47 ps, ``u_llr_packer/in_start`` at 564 ps
-       against the port registers' mean of 740 ps
-     - S-T3
-   * - top clock latency
-     - 42 latency-balancing delay buffers in the registers' tree and six more
-       to meet the engines
-     - T3
-   * - engine LEF at the top
-     - the routed engine's LEF blocks from y = 0.085 um, the LEF that T3 was
-       built with from y = 1.057 um, while LVS of the merged GDS passes
-     - T3, S-T3
+     - 75.6 ps at SS against 47 ps, ``u_output_skid/skid_valid`` at 803 ps
+       against the port registers' mean of 728 ps
+     - S-T4e
+   * - engines' clock balance
+     - the engines' registers lie 62 to 103 ps after the top registers' mean
+       at SS, because the balance counts the engine by its view's shortest and
+       longest clock path
+     - H2, T4e
    * - engine routing and LVS
      - 3 M4 shorts at the pin edge of ``g_post[3]``, one of them between VSS
        and ``g_post[3].u_ram/macro_data[24]``, which LVS reports
@@ -609,20 +599,22 @@ Open items
      - 12 pins over 0.32 ns at SS (worst 0.366 ns), one at TT and at FF
      - S-E11
    * - flat timing
-     - -49.3 ps at SS inside the engines, and -4.9 ps of hold at FF on 3 paths
-       through the engines' boundaries
-     - F1
+     - -67.8 ps of hold at FF through the engines' boundaries (the return
+       words), and -76.5 ps of setup on ``out_ready`` and ``llr_data``, where
+       the flat run counts the port budgets from a register inside an engine
+     - F2
    * - post-route repair
      - threshold-voltage swaps only, since a reroute costs about as much as
        the first route; misses that need a buffer stay
      - E11b
    * - bench time
-     - about 60 s against the tool's 40 s guidance
-     - M3
+     - about 56 s against the tool's 40 s guidance
+     - M9
    * - early sign-off of the top
      - the early run reads the placed engine's SS view at every corner, which
        counts as a typical-only view
      - M6
-   * - sign-off record of the top
-     - no run has recorded the top's figures yet
-     - S-T3
+   * - release run
+     - ``make signoff`` has not run, so the package comes from E11 and T4e,
+       which were built by separate runs
+     - H2

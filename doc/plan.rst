@@ -736,8 +736,13 @@ Timing budgets
 - The top's tree is balanced on the engine's views from its global route,
   whose insertion delay is 38 ps longer at SS than the routed engine's
   (E11b). The ECO stage moves engine-only trunk buffers to the slower
-  threshold voltage until the engines' registers sit within 5 ps of the top
-  registers' mean at SS.
+  threshold voltage until the engines sit within 5 ps of the top registers'
+  mean at SS by that insertion delay. The insertion delay is taken from the
+  view as the mean of its shortest and longest clock path, which the early
+  SRAM branch pulls down: for the routed engine it is 287.7 ps at SS, while
+  its flops' mean arrival is 368.0 ps (H2). Every balance that uses it leaves
+  the engines about 80 ps late at SS, and the next build must balance on the
+  flops' mean instead.
 
 Verification
 ------------
