@@ -564,10 +564,6 @@ Open items
      - 2.03% on VDD and 2.01% on VSS against 1.5%, worst over ``g_engine[6]``
        and ``g_engine[3]``
      - S-T4e
-   * - top DRC on the grid
-     - the old grid's via-stack markers (M6.W.2, M7.W.2, V7.M7.EN.1) are gone
-       in the windows checked; see S-T4e for the new grid's full run
-     - P1, S-T4e
    * - top hold
      - -38.0 ps at FF (38 endpoints, 0.642 ns in all) and -11.6 ps at TT, the
        engines' return words into their return links

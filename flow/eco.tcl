@@ -147,7 +147,9 @@ proc swap_step {cells step guard room} {
 # whose insertion delay is longer than the routed engine's, so the engines'
 # registers then see the clock early. Buffers that feed engines alone move to
 # the slower threshold voltage, those serving the most engines first, until
-# the engines' mean offset from the top's registers is within 5 ps.
+# the engines' mean offset from the top's registers is within 5 ps. The
+# engine counts by its view's insertion delay, which is 80 ps short of its
+# flops' mean on E11 (H2).
 proc engine_trunk {} {
   set chains {}
   foreach engine [find_insts ldpc_engine] {

@@ -19,13 +19,14 @@ message-bank select. The latest pair of routed levels is the closure pass,
 E11 and T4e:
 
 - E11 routed with 3 router shorts at the pin edge of one SRAM
-  (``g_post[3]``), and after the ECO stage it meets setup (+2.4 ps) and hold
+  (`g_post[3]`), and after the ECO stage it meets setup (+2.4 ps) and hold
   (+0.7 ps) at every corner of sign-off. Sign-off passes every check on it
   but routing and LVS (that short), 12 slew pins and 5 clock pins at
   61.2 ps against 60 ps (S-E11).
 - T4e is T4's routed top taken through the ECO stage on E11's routed views:
   setup +4.6 ps, hold -38.1 ps at FF (TNS -648 ps) on its own extraction.
-  Its sign-off is recorded as S-T4e.
+  Its sign-off (S-T4e) passes LVS, routing and DRC on the merged GDS; hold,
+  IR drop, slew and the top's clock findings stay open.
 - The ECO stage swaps cells between threshold voltages and keeps every wire,
   because a reroute costs about as much as the first route (E11b).
 - The release run (`make signoff`) is written but has not been run yet.
@@ -58,10 +59,10 @@ Every figure below names its run.
 | top cells | about 12,000 | 13,578 synthesized | T3 |
 | static IR drop | 2.5% per rail (1.5% top, 1.0% engine) | engine 0.92% VDD, 0.86% VSS at 113.9 mW (TT, workload); top 2.03% VDD, 2.01% VSS with the new grid (9.81% and 11.92% with the old grid, S-T3) | S-E11, S-T4e |
 | sign-off, engine | SIGNOFF PASS | 23 checks pass, slack among them; routing and LVS fail on the router short at `g_post[3]`, electrical on 12 slew pins, clocks on 5 pins at 61.2 ps, each listed in signoff/pending | S-E11 |
-| sign-off, top | SIGNOFF PASS | lock, size, design, bench, placement, crossings, coverage, grid, corners, power, constrained, exceptions, sdc, LVS and routing pass, and structure, equiv, rtl and gatesim after the fixes; macros, electrical, slack, clocks and IR fail, and DRC fails on the top grid's via stacks (M6 and M7 pads wider than 0.64 um, 17 V7 enclosures); each is listed in signoff/pending | S-T3, S-T3b |
+| sign-off, top | SIGNOFF PASS | 21 checks pass, LVS, routing, power (914.7 mW), mutants and gate-level simulation among them, and DRC finds nothing beyond the stock blocks' rules in 801 windows; hold, IR, slew, clock slew and port skew stay open and the shift-mode reset bound against the locked limit, each listed in signoff/pending | S-T4e |
 | scan chains | every flop on a chain, chains by clock | 10 top chains, chains 0 to 7 through both engine chains (4,819 to 4,822 flops), shifted clean | D3 |
 | no unknown control output after reset | four-state simulation | out_valid, out_last, reg_ack known | D3 |
-| routing, DRC, LVS | clean | engine 3 router violations at one SRAM's pin edge, top 0; engine DRC (sampled windows) and LVS pass; top LVS passes, top DRC fails on the power via stacks (801 of 4,005 windows) | E10, T3, S-E10, S-T3, S-T3c |
+| routing, DRC, LVS | clean | engine 3 router shorts at one SRAM's pin edge, one of them in LVS; engine DRC passes; top 0 router violations, LVS passes on the merged GDS, DRC clean in 801 of 4,005 windows with the new grid | S-E11, S-T4e |
 
 The runs are listed in [runs/index.rst](runs/index.rst). Open items stand in
 [signoff/pending](signoff/pending).
@@ -78,12 +79,19 @@ figure and cause.
   four iterations on M2 and M3 in the logic band (E11b).
 - **Repairs that need buffers.** The ECO stage keeps every wire, so the misses
   that need a new cell stay: 12 engine slew pins and 5 engine clock pins at
-  61.2 ps (S-E11), and at the top the hold misses at FF (-38.1 ps, the engines' return words into
-  their return links), 227 slew pins on
-  the dispatch stages' channel wires, and the clock findings of S-T4e. They
-  must be closed before detailed routing in the next top build, with margin
-  for the step to the routed engine's views (T4e).
-- **Top power grid.** The new grid gives 2.03% and 2.01% against 1.5% (S-T4b);
+  61.2 ps (S-E11), and at the top the hold misses at FF (-38.0 ps, the
+  engines' return words into their return links), 227 slew pins on the
+  dispatch stages' channel wires, 24 clock pins at up to 208.7 ps and the
+  port registers' 75.6 ps of skew (S-T4e). They must be closed before
+  detailed routing in the next top build, with margin for the step to the
+  routed engine's views (T4e).
+- **Engine clock balance at the top.** The top's tree and the ECO stage
+  count the engine's registers by its view's mean of the shortest and longest
+  clock path, 287.7 ps at SS, while the routed engine's flops average
+  368.0 ps from its pin (H2). The engines' registers therefore sit 62 to
+  103 ps after the top's mean on T4e, and the next build must balance on the
+  flops' mean.
+- **Top power grid.** The new grid gives 2.03% and 2.01% against 1.5% (S-T4e);
   sign-off draws each engine's current at the middle of its M6 straps, and M8
   and M9 are already at the deck's widest straps (P1).
 - **Shift-mode reset bound.** The resets' assertion path is bounded by one
