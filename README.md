@@ -58,7 +58,7 @@ Every figure below names its run.
 | engine cells | about 22,000 | 32,016 synthesized with the select copies (44,000 locked bound), 40,011 routed with buffers | E11, E11b |
 | top cells | about 12,000 | 13,578 synthesized | T3 |
 | static IR drop | 2.5% per rail (1.5% top, 1.0% engine) | engine 0.92% VDD, 0.86% VSS at 113.9 mW (TT, workload); top 2.03% VDD, 2.01% VSS with the new grid (9.81% and 11.92% with the old grid, S-T3) | S-E11, S-T4e |
-| sign-off, engine | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass, slack among them; routing and LVS fail on the router short at `g_post[3]`, electrical on 12 slew pins, clocks on 5 pins at 61.2 ps, each listed in signoff/pending | S-E11, S-E11b |
+| sign-off, engine | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass, slack among them; routing and LVS open on the router short at `g_post[3]`, electrical on 12 slew pins, clocks on 5 pins at 61.2 ps, each listed in signoff/pending | S-E11, S-E11b |
 | sign-off, top | SIGNOFF PASS | 21 checks pass, LVS, routing, power (914.7 mW), mutants and gate-level simulation among them, and DRC finds nothing beyond the stock blocks' rules in 801 windows; hold, IR, slew, clock slew and port skew stay open and the shift-mode reset bound against the locked limit, each listed in signoff/pending | S-T4e |
 | scan chains | every flop on a chain, chains by clock | 10 top chains, chains 0 to 7 through both engine chains (4,819 to 4,822 flops), shifted clean | D3 |
 | no unknown control output after reset | four-state simulation | out_valid, out_last, reg_ack known | D3 |
