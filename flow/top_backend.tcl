@@ -32,10 +32,17 @@ proc read_top_slow_view {} {
   foreach lib [concat $libs(SS) [engine_view ss]] { read_liberty $lib }
 }
 
-# The engine's registers see the clock this long after its clk pin, taken as
-# the mean of the view's shortest and longest clock tree path. A view written
-# with an ideal clock has a shortest path of 0 and no latency in its arcs, so
-# the engine then counts as a register.
+# The balance point: the engine's registers count as clocked this long after
+# its clk pin, the mean of the view's shortest and longest clock tree path. A
+# view written with an ideal clock has a shortest path of 0 and no latency in
+# its arcs, so the engine then counts as a register.
+# The engine's flops themselves average more (394.3 ps at SS on E11, late
+# arrival, its boundary registers 394.3 and 409.7), so balanced on this point
+# they lag the top's registers by about 100 ps. That is kept on purpose: on
+# T4e the worst setup from the engines into the top was +72.8 ps and from the
+# top into the engines +148.1 ps, so moving the engines 100 ps earlier would
+# leave the second at about +48 ps and make the return words' hold 100 ps
+# worse. The figure measured at the flops is reported beside the offsets.
 proc engine_insertion_delay {view} {
   set text [read [open $view]]
   if {![regexp {pin\("?clk"?\)\s*\{(.*?)\n    \}} $text -> clock_pin]} { error "no clk pin in $view" }
@@ -91,6 +98,11 @@ proc report_engine_clocks {file_name insertion} {
   set file [open $file_name w]
   puts $file [format "top registers: %d, mean clock arrival at SS %.1f ps" $registers $mean]
   puts $file [format "engine insertion delay from its view: %.1f ps" $insertion]
+  set figure [file rootname [engine_view ss]].insertion
+  if {[file exists $figure]} {
+    set flops [string trim [read [open $figure]]]
+    puts $file [format "engine flops' mean arrival from its pin: %s ps, %.1f ps after the balance point" $flops [expr {$flops - $insertion}]]
+  }
   puts $file [format "%-24s %10s %12s %10s" engine clk_pin_ps registers_ps offset_ps]
   set worst 0.0
   dict for {name figures} $offsets {

@@ -37,4 +37,19 @@ if {$source eq "6_final"} {
   estimate_parasitics -global_routing
 }
 report_checks -path_delay min_max -format end -group_path_count 3
+
+# INSERTION DELAY
+# The mean late clock arrival at the engine's flops after its clk pin, at this
+# corner, which the top reports beside its balance point. The view's clock tree
+# paths do not give it: on E11 their mean was 287.7 ps at SS and the flops'
+# mean 394.3 ps.
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match SDFH* $master] || [string match DFF* $master]} { lappend arrivals [get_property $pin arrival_max_rise] }
+}
+if {![llength $arrivals]} { error "no flop clock pins in the engine" }
+set file [open $abstract_dir/ldpc_engine_$view.insertion w]
+puts $file [format "%.1f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+close $file
 write_timing_model -library_name ldpc_engine_$view -cell_name ldpc_engine $abstract_dir/ldpc_engine_$view.lib
