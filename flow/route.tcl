@@ -31,9 +31,11 @@ if {$step eq "global"} {
   # to three times, until setup is within 5 ps.
   estimate_parasitics -global_routing
   report_stage 5_grt_before_repair
+  # Slew is repaired with a 20% margin: E11 routed 12 pins up to 14% over
+  # the limit that its global route had met.
   foreach round {1 2 3} {
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin 20
     repair_timing -setup -repair_tns 100 -skip_buffer_removal -setup_margin 10
     repair_timing -hold -hold_margin $hold_margin
     legalize

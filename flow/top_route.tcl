@@ -28,8 +28,11 @@ if {$step eq "global"} {
   # wires, so the repair is made again on each new route, up to three times.
   estimate_parasitics -global_routing
   report_stage 5_grt_before_repair
+  # Slew is repaired with a 35% margin: T4's global route left 35 pins over
+  # the limit, and the detailed route 227, up to 50% over, most on the long
+  # channel wires of the dispatch stages, which the global route reads short.
   foreach round {1 2 3} {
-    repair_design
+    repair_design -slew_margin 35
     repair_timing -setup -repair_tns 100 -setup_margin 10
     repair_timing -hold -hold_margin $hold_margin
     legalize
