@@ -88,6 +88,37 @@ foreach lower {0 1} upper {2 3} side {0 1} orient {MY R0} {
   place_macro -macro_name [[lindex $regfiles $lower] getName] -location [list $x $bottom_y] -orientation $orient -exact
   place_macro -macro_name [[lindex $regfiles $upper] getName] -location [list $x $upper_y] -orientation $orient -exact
 }
+
+# PIN TRACKS
+# The macros' pins are 24 nm squares on M4, reached from M5. An R0 copy has
+# its pin centres on M5 tracks, but a mirrored copy's pins sit where its
+# width puts them: 8 nm off the track for an SRAM, 32 nm for a register file.
+# Each macro moves east by the least step that puts its pin centres on a
+# track, so that mirrored copies are reached as the R0 ones are. E10, E11 and
+# E12e ended with the same three router violations at the pin edge of
+# g_post[3], a mirrored SRAM.
+set m5_grid [[ord::get_db_block] findTrackGrid [[$db getTech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] track_origin track_count track_step
+set moved 0
+foreach macro [find_insts fake*] {
+  set centre ""
+  foreach iterm [$macro getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} { continue }
+    set box [$iterm getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    break
+  }
+  if {$centre eq ""} { error "[$macro getName] has no signal pin" }
+  set shift [expr {($track_origin - $centre) % $track_step}]
+  if {$shift < 0} { incr shift $track_step }
+  if {$shift} {
+    lassign [$macro getLocation] x y
+    $macro setPlacementStatus PLACED
+    $macro setLocation [expr {$x + $shift}] $y
+    incr moved
+  }
+}
+puts "macros moved onto the M5 pin tracks: $moved"
 foreach inst [find_insts fake*] { $inst setPlacementStatus FIRM }
 
 # GAPS BETWEEN BACK-TO-BACK SRAMS
@@ -105,7 +136,7 @@ foreach west_x [lmap x [lrange $column_x 0 end] {dbu $x}] {
       set ebox [$east getBBox]
       if {[$ebox yMin] != [$wbox yMin]} { continue }
       set gap [expr {[$ebox xMin] - [$wbox xMax]}]
-      if {$gap <= 0 || $gap > [dbu $x_grid]} { continue }
+      if {$gap <= 0 || $gap > [dbu $x_grid] + $track_step} { continue }
       foreach layer {M1 M2 M3 M4} {
         odb::dbObstruction_create $block [[$db getTech] findLayer $layer] \
           [$wbox xMax] [$wbox yMin] [$ebox xMin] [$wbox yMax]
