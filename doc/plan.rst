@@ -727,22 +727,36 @@ Timing budgets
 - Hold at FF at the macro inputs is met by hanging the macro clock pins on a
   tree branch about 35 ps ahead of the flops that drive them.
 - Crossings between ``reg_clk`` and ``clk`` are bounded at one core period.
-- Repair after detailed routing changes cells only to a twin of another
-  threshold voltage, which keeps every wire. A new buffer would need a
-  reroute, and on the engine the router's first three iterations sweep the
-  whole die however few nets are open (about 70 minutes, E11b). Slew and
-  hold misses that need buffers must therefore be closed before detailed
-  routing, with margin for the step from global to detailed routing.
-- The top's tree is balanced on the engine's views from its global route,
-  whose insertion delay is 38 ps longer at SS than the routed engine's
-  (E11b). The ECO stage moves engine-only trunk buffers to the slower
-  threshold voltage until the engines sit within 5 ps of the top registers'
-  mean at SS by that insertion delay. The insertion delay is taken from the
-  view as the mean of its shortest and longest clock path, which the early
-  SRAM branch pulls down: for the routed engine it is 287.7 ps at SS, while
-  its flops' mean arrival is 368.0 ps (H2). Every balance that uses it leaves
-  the engines about 80 ps late at SS, and the next build must balance on the
-  flops' mean instead.
+- Repair after detailed routing first changes cells to a twin of another
+  threshold voltage, which keeps every wire. That is the whole stage in the
+  release. A second step, run as a trial at the top (``ECO_REROUTE=1``) and
+  not yet in the release because its detailed route has not been seen to
+  finish (T5e: 3,803 violations after the first iteration, which took about 20
+  minutes on eight threads), gives what the swaps leave new cells: slew
+  buffers, hold delay cells with 5 ps of margin, a buffer halfway along each
+  clock wire that leaves a register's clock pin over 55 ps at SS, and clock
+  moves for the port registers more than 30 ps from their mean. Only the nets
+  whose pins changed are routed again. On the engine the router's first
+  iterations sweep the whole die however few nets are open (about 20 minutes
+  each on six threads, 75 minutes in all, E12e), so the engine's ECO keeps to
+  the swaps, and its slew and hold must close before detailed routing: its
+  global-route repair keeps a 20% slew margin, since E11 routed 12 pins up to
+  14% over the limit that its global route had met. The top's global-route
+  repair keeps 35%, since T4 routed 227 pins up to 50% over on the long
+  channel wires of the dispatch stages.
+- The top's tree is balanced on a balance point taken from the engine's view:
+  the mean of its shortest and longest clock tree path, 287.7 ps at SS for the
+  routed E11. The engine's flops themselves average 394.3 ps after its pin
+  (late arrival at SS, written beside each view), and its boundary registers
+  394.3 ps (capture) and 409.7 ps (launch). Balanced on the view's figure, the
+  engines' registers therefore lag the top's by about 100 ps, and that is
+  kept: on T4e the worst setup from the engines into the top was +72.8 ps and
+  from the top into the engines +148.1 ps (S-T4e), so aligning the two would
+  leave the second at about +48 ps and move the return words' hold 100 ps
+  further down, while the setup of the first gains slack it does not need.
+  The early views' figure is 38 ps longer than the routed engine's (E11b), and
+  the ECO stage moves engine-only trunk buffers to the slower threshold
+  voltage until the engines sit within 5 ps of the balance point again.
 
 Verification
 ------------

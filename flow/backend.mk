@@ -55,12 +55,23 @@ $(OUT)/5_4_route.odb: $(OUT)/5_3_grt.odb $(call stage,route)
 
 # POST-ROUTE ECO
 # Setup and hold are repaired on the routed database's own extraction by
-# threshold-voltage swaps alone, which keep every wire. The top's engine
-# views are an input.
+# threshold-voltage swaps, which keep every wire. With ECO_REROUTE=1 (a trial
+# at the top, not yet part of the release), what is left then gets buffers and
+# delay cells, and the changed nets are routed again on the route's thread
+# count; a session that ends with status 3 found a pin without an access point
+# and is run again (flow/eco.tcl). The top's engine views are an input.
+ECO_REROUTE ?= 0
 eco: $(OUT)/5_5_eco.odb
 $(OUT)/5_5_eco.odb: $(OUT)/5_4_route.odb flow/eco.tcl $(BACKEND)
 	ECO_STEP=extract $(call openroad,flow/eco.tcl,5_5_eco_extract)
-	ECO_STEP=swap $(call openroad,flow/eco.tcl,5_5_eco)
+	rm -f $(OUT)/reports/5_eco_unroutable_pins.txt
+	for attempt in 1 2 3 4 5; do \
+	  ECO_STEP=swap ECO_REROUTE=$(ECO_REROUTE) NUM_THREADS=$(ROUTE_THREADS) \
+	    $(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl > $(OUT)/logs/5_5_eco.log 2>&1; \
+	  status=$$?; [ $$status -eq 3 ] || break; \
+	  cp $(OUT)/logs/5_5_eco.log $(OUT)/logs/5_5_eco_attempt$$attempt.log; \
+	done; \
+	[ $$status -eq 0 ] || { tail -20 $(OUT)/logs/5_5_eco.log; exit 1; }
 	@head -9 $(OUT)/reports/5_eco_timing.txt; tail -1 $(OUT)/reports/5_eco_timing.txt
 
 # FILL AND FINAL FILES

@@ -236,11 +236,235 @@ foreach {pass step guard room} {setup 1 min -1e9 slew 1 min -1e9 hold -1 max 15.
 }
 close $file
 
+# BUFFERS AND REROUTE
+# What the swaps leave goes to the resizer, where the level reroutes after its
+# ECO (ECO_REROUTE): slew and capacitance get buffers, and hold misses get
+# delay cells with a margin for the new wires. Only new and resized cells move,
+# and only nets whose pins changed or moved lose their wires; the incremental
+# global route gives those nets their guides, and the detailed router routes
+# them around every kept wire. The engine does not reroute: its router sweeps
+# every clip in each of its first iterations, about 24 minutes each (E10).
+set eco_hold_margin 5.0
+set clock_sink_slew 55.0    ;# ps at SS, under the 60 ps limit at TT (T5e: 21 pins over 70 ps at SS left 24 over 60 at TT)
+set port_skew_aim 30.0      ;# ps from the port registers' mean, against 5% of the period (47.2 ps)
+set sink_buffers 0
+set bypassed 0
+set lifted 0
+set port_delays 0
+
+# CLOCK SINKS
+# A register whose clock pin sees a slow slew hangs on a long tree wire: on
+# T4e, 24 pins over 60 ps at TT, the worst a dispatch stage's flop on an
+# upper tree net 223 um wide. Each such pin gets a buffer of its own halfway
+# along the wire from the net's driver, so that the wire is split in two and
+# the pin's arrival moves little.
+proc all_clock_sinks {} {
+  set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+  set sinks [tree_sinks $clock_net]
+  foreach gate [tree_gates $clock_net] { lappend sinks {*}[tree_sinks [[$gate findITerm GCLK] getNet]] }
+  return $sinks
+}
+
+proc clock_sink_buffers {threshold} {
+  set count 0
+  foreach sink [all_clock_sinks] {
+    set pin [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $threshold} { continue }
+    lassign [$sink getAvgXY] found x y
+    foreach iterm [[$sink getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found driver_x driver_y
+        set x [expr {($x + $driver_x) / 2}]
+        set y [expr {($y + $driver_y) / 2}]
+      }
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location [list [um $x] [um $y]] \
+      -buffer_name eco_clock_sink_$count -net_name eco_clock_sink_net_$count
+    [$sink getNet] setSigType CLOCK
+    incr count
+  }
+  return $count
+}
+
+# PORT REGISTERS
+# Sign-off holds the port registers within 5% of the period of their mean
+# arrival. The tree's port delay buffers were set on the placement's estimate,
+# and on T4e routing left 13 of 89 registers over, the worst 75.6 ps late. A
+# late register behind a port delay buffer loses that buffer; any other late
+# register moves from its leaf net to the net that feeds the leaf's buffer,
+# one level up the tree. Late registers move in the first round only, since a
+# move is a whole buffer's delay; in every round each early register then gets
+# a delay buffer more, until all lie within the aim.
+proc bypass_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  odb::dbInst_destroy $inst
+  foreach load $loads {
+    $load disconnect
+    $load connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
+proc port_register_skew {aim} {
+  set block [ord::get_db_block]
+  set clock_net [[$block findBTerm clk] getNet]
+  set registers [port_registers $clock_net {llr_* out_ready} {out_valid out_data* out_last}]
+  set bypassed 0
+  set lifted 0
+  set added 0
+  set worst 0.0
+  foreach round {1 2 3 4} {
+    set arrivals [dict create]
+    foreach register $registers { dict set arrivals $register [pin_arrival $register] }
+    set target [mean [dict values $arrivals]]
+    set worst 0.0
+    set changed 0
+    set early {}
+    set moved [dict create]
+    dict for {register arrival} $arrivals {
+      set worst [expr {max($worst, abs($arrival - $target))}]
+      if {$arrival < $target - $aim} { lappend early $register; continue }
+      if {$round > 1 || $arrival <= $target + $aim || [dict exists $moved $register]} { continue }
+      foreach iterm [[$register getNet] getITerms] { dict set moved $iterm 1 }
+      set driver ""
+      foreach iterm [[$register getNet] getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { continue }
+      if {[string match port_clock_delay_* [$driver getName]]} {
+        bypass_buffer $driver
+        incr bypassed
+      } else {
+        $register disconnect
+        $register connect [[$driver findITerm A] getNet]
+        incr lifted
+      }
+      incr changed
+    }
+    foreach register $early {
+      delay_clock_pins [list $register] 1 eco_port_delay added
+      incr changed
+    }
+    puts [format "port register round %d: mean %.1f ps, worst %.1f ps off, %d changes" $round $target $worst $changed]
+    if {!$changed} { break }
+  }
+  return [list $bypassed $lifted $added $worst]
+}
+set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)}]
+set new_cells 0
+set touched 0
+set markers 0
+if {$reroute} {
+  report_stage 5_eco_swapped
+  # A net's signature is its pins with their cells' masters and places.
+  proc net_signatures {} {
+    set signatures [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net isSpecial]} { continue }
+      set pins {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+      }
+      foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+      dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+  }
+  set top_layer [expr {$level eq "ldpc_top" ? $top_top_layer : $engine_top_layer}]
+  set before [net_signatures]
+  set masters [dict create]
+  foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  set_global_routing_layer_adjustment M2-$top_layer 0.25
+  global_route -start_incremental
+  if {$level eq "ldpc_top"} {
+    set sink_buffers [clock_sink_buffers $clock_sink_slew]
+    lassign [port_register_skew $port_skew_aim] bypassed lifted port_delays port_skew
+    puts [format "clock: %d sink buffers, %d port delay buffers bypassed, %d registers lifted, %d delay buffers added, port registers within %.1f ps" \
+            $sink_buffers $bypassed $lifted $port_delays $port_skew]
+  }
+  repair_design
+  repair_timing -setup -repair_tns 100 -skip_buffer_removal
+  repair_timing -hold -hold_margin $eco_hold_margin
+  puts [format "after the resizer: setup %.1f ps, hold %.1f ps, slew misses %d" \
+          [worst max] [worst min] [sta::max_slew_violation_count]]
+
+  # Unchanged cells are locked while the new and resized ones are legalized.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} { continue }
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  legalize
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  global_connect
+
+  set after [net_signatures]
+  dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} { continue }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr touched
+  }
+  # The detailed router can stop with DRT-1231 at a pin without an access
+  # point on a net that kept its wires (T5e: a scan enable in the
+  # dispatcher). Such a pin is written to a list, the session ends with
+  # status 3, and the make rule runs the stage again, with the wires of each
+  # listed pin's net taken out as well.
+  set unroutable $out_dir/reports/5_eco_unroutable_pins.txt
+  set extra 0
+  if {[file exists $unroutable]} {
+    foreach name [split [string trim [read [open $unroutable]]] "\n"] {
+      set cut [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+      if {$inst eq "NULL"} { error "no instance for the unroutable pin $name" }
+      set net [[$inst findITerm [string range $name [expr {$cut + 1}] end]] getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr extra
+      }
+    }
+  }
+  incr touched $extra
+  set new_cells [expr {[llength [$block getInsts]] - [dict size $masters]}]
+  puts "ECO: $new_cells new cells, $touched nets to route again ($extra for unroutable pins)"
+  global_route -end_incremental -congestion_report_file $out_dir/reports/5_eco_congestion.rpt
+  if {[catch {route_in_detail $top_layer 5_eco} message]} {
+    set pin ""
+    foreach line [split [read [open $out_dir/logs/5_5_eco.log]] "\n"] {
+      regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
+    }
+    if {$pin eq ""} { error "detailed routing failed: $message" }
+    set file [open $unroutable a]
+    puts $file $pin
+    close $file
+    puts "ECO: $pin has no access point; the stage runs again with its net unrouted"
+    exit 3
+  }
+  set markers $message
+}
+
 # REPORTS
-report_stage 5_eco
-set report [open $out_dir/reports/5_eco_timing.txt a]
-puts $report "vt_swaps $swaps"
-puts $report "clock_trunk_swaps $clock_swaps"
-close $report
-puts [format "vt_swaps %d, SLVT share %.2f%%" $swaps [expr {100 * [slvt_share]}]]
+# The database is written first, so that a routed result is never lost to a
+# report. With a reroute, the figures are the resizer's estimate for the new
+# nets; the final stage times the routed result on its own extraction.
 write_db $out_dir/5_5_eco.odb
+report_stage 5_eco
+set lines [list "vt_swaps $swaps" "clock_trunk_swaps $clock_swaps" "clock_sink_buffers $sink_buffers" \
+             "port_delay_buffers_bypassed $bypassed" "port_registers_lifted $lifted" \
+             "port_delay_buffers_added $port_delays" "eco_new_cells $new_cells" \
+             "eco_rerouted_nets $touched" "router_violations $markers"]
+set report [open $out_dir/reports/5_eco_timing.txt a]
+puts $report [join $lines "\n"]
+close $report
+puts [join $lines "\n"]
+puts [format "SLVT share %.2f%%" [expr {100 * [slvt_share]}]]
