@@ -247,47 +247,78 @@ ci-top-early: ci-engine-abstract ci-top-synth
 	  -D engine_ff=$(ENGINE_PLACED_LIB) -j 2 --out $(CI_OUT)/ci_top_early
 
 # RELEASE RUN
-# Both levels from a clean checkout to GDS, then sign-off and the project's own checks. The top runs
-# its early stages on the engine's views from its global route while the engine is in detailed
-# routing, and continues from its own global route on the routed engine's views, which leave its
-# earlier stages as they are (-o). The engine's LEF does not depend on how far the engine got. The
-# top's global route reads the long scan-out wires over the engines up to 80 ps slower than they
-# route (T3, T4), so its detailed route starts from a gate of -90 ps.
+# Both levels from a clean checkout to GDS, then sign-off and the project's own checks, in one
+# make with each step as soon as its inputs exist:
+# - the top's synthesis beside the engine's, and the top's floorplan and placement on the placed
+#   engine's abstract (its LEF and SS view) while the engine builds its tree and global route;
+# - the top's tree, repair, global and detailed route on the engine's views from its global
+#   route while the engine is in detailed routing (the engine's LEF does not depend on how far
+#   the engine got);
+# - the top's ECO stage, final files and GDS on the routed engine's views, which leave its earlier
+#   stages as they are (-o), beside the engine's sign-off;
+# - the top's sign-off once the engine's verdict exists (its levels check reads it), beside the
+#   scan, four-state and floorplan checks, and flat timing last, since its two sessions and the
+#   top's sign-off together would not fit in memory.
+# The top's global route reads the long scan-out wires over the engines up to 80 ps slower than
+# they route (T3, T4), so its detailed route starts from a gate of -90 ps. The engine routes on
+# eight threads and the top on six. Each step's own make runs one stage at a time (-j1), so
+# that the thread counts stay as set.
 TOP_OUT_DIR   := build/flow/ldpc_top
 ENGINE_DIR    := build/flow/ldpc_engine
 EARLY_VIEWS   := build/flow/ldpc_engine_early/abstract
 RELEASE_JOBS  ?= 6
+RELEASE_TOP_JOBS ?= 10
 TOP_EARLY_ARGS = LEVEL=ldpc_top ENGINE_OUT=build/flow/ldpc_engine_early ROUTE_THREADS=6 ROUTE_SETUP_GATE_PS=-90 \
-                 -o $(EARLY_VIEWS)/ldpc_engine.lef -o $(EARLY_VIEWS)/ldpc_engine_ss.lib
+                 -o $(TOP_OUT_DIR)/4_2_place.odb -o $(EARLY_VIEWS)/ldpc_engine.lef -o $(EARLY_VIEWS)/ldpc_engine_ss.lib
+RELEASE_STEPS := release-engine-place release-engine-grt release-engine release-engine-signoff \
+                 release-top-synth release-top-place release-top-early release-top release-top-signoff \
+                 release-scan release-flat
 
-.PHONY: signoff release-engine release-top-early release-top release-checks
+.PHONY: signoff release $(RELEASE_STEPS)
 signoff:
 	$(MAKE) cells
-	$(MAKE) LEVEL=ldpc_engine grt
-	$(MAKE) LEVEL=ldpc_engine early-views
-	$(MAKE) -j2 release-engine release-top-early
-	$(MAKE) release-top
-	$(MAKE) release-checks
+	$(MAKE) -j4 release
 
-release-engine:
-	$(MAKE) LEVEL=ldpc_engine ROUTE_THREADS=8 route
-	$(MAKE) LEVEL=ldpc_engine final gds views cell-report
+release: release-top-signoff release-scan release-flat
 
-release-top-early:
-	$(MAKE) $(TOP_EARLY_ARGS) route
+release-engine-place:
+	$(MAKE) -j1 LEVEL=ldpc_engine place abstract
 
-release-top:
-	$(MAKE) LEVEL=ldpc_top -o $(TOP_OUT_DIR)/5_3_grt.odb -o $(TOP_OUT_DIR)/5_4_route.odb final gds cell-report
+release-engine-grt: release-engine-place
+	$(MAKE) -j1 LEVEL=ldpc_engine grt
+	$(MAKE) -j1 LEVEL=ldpc_engine early-views
 
-release-checks:
+release-engine: release-engine-grt
+	$(MAKE) -j1 LEVEL=ldpc_engine ROUTE_THREADS=8 route
+	$(MAKE) -j1 LEVEL=ldpc_engine final gds views cell-report
+
+release-engine-signoff: release-engine
 	signoff run signoff/ldpc_engine.toml -j $(RELEASE_JOBS) --record --out build/signoff/ldpc_engine
-	signoff run signoff/ldpc_top.toml -j $(RELEASE_JOBS) --record --out build/signoff/ldpc_top
-	$(MAKE) flat-timing
-	$(MAKE) LEVEL=ldpc_engine scan-shift SHIFT_NETLIST=$(ENGINE_DIR)/6_final.v
-	$(MAKE) LEVEL=ldpc_top scan-shift SHIFT_NETLIST=$(TOP_OUT_DIR)/6_final.v
-	$(MAKE) four-state TOP_NETLIST=$(TOP_OUT_DIR)/6_final.v
-	$(MAKE) LEVEL=ldpc_engine check-placed CHECK_ODB=$(ENGINE_DIR)/6_final.odb
-	$(MAKE) LEVEL=ldpc_top check-placed CHECK_ODB=$(TOP_OUT_DIR)/6_final.odb
+
+release-top-synth:
+	$(MAKE) -j1 LEVEL=ldpc_top synth
+
+release-top-place: release-top-synth release-engine-place
+	$(MAKE) -j1 LEVEL=ldpc_top place
+
+release-top-early: release-top-place release-engine-grt
+	$(MAKE) -j1 $(TOP_EARLY_ARGS) route
+
+release-top: release-top-early release-engine
+	$(MAKE) -j1 LEVEL=ldpc_top -o $(TOP_OUT_DIR)/5_3_grt.odb -o $(TOP_OUT_DIR)/5_4_route.odb final gds cell-report
+
+release-top-signoff: release-top release-engine-signoff
+	signoff run signoff/ldpc_top.toml -j $(RELEASE_TOP_JOBS) --record --out build/signoff/ldpc_top
+
+release-scan: release-top
+	$(MAKE) -j1 LEVEL=ldpc_engine scan-shift SHIFT_NETLIST=$(ENGINE_DIR)/6_final.v
+	$(MAKE) -j1 LEVEL=ldpc_top scan-shift SHIFT_NETLIST=$(TOP_OUT_DIR)/6_final.v
+	$(MAKE) -j1 four-state TOP_NETLIST=$(TOP_OUT_DIR)/6_final.v
+	$(MAKE) -j1 LEVEL=ldpc_engine check-placed CHECK_ODB=$(ENGINE_DIR)/6_final.odb
+	$(MAKE) -j1 LEVEL=ldpc_top check-placed CHECK_ODB=$(TOP_OUT_DIR)/6_final.odb
+
+release-flat: release-top-signoff
+	$(MAKE) -j1 flat-timing
 
 # HAND-OFF VIEWS
 include flow/handoff.mk
