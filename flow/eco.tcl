@@ -122,6 +122,8 @@ proc swap_step {cells step guard room} {
   set ::slvt_allowed [expr {[slvt_share] < 0.30}]
   set changed {}
   foreach inst $cells {
+    # The engine's face buffers are dont_touch: they fix its port timing.
+    if {[$inst isDoNotTouch]} { continue }
     set master [$inst getMaster]
     set name [twin $master $step]
     if {$name eq ""} { continue }
