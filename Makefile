@@ -281,44 +281,51 @@ signoff:
 
 release: release-top-signoff release-scan release-flat
 
+# A step that ended well leaves a mark in build/release/, and a later `make release` in the
+# same build passes over it: the routed engine's views overwrite the placed abstract that the
+# top's placement read, so running that placement again would rebuild the whole top.
+release_step = @mkdir -p build/release; \
+  if [ -f build/release/$@.done ]; then echo "$@: done by an earlier make release"; \
+  else $(1) && touch build/release/$@.done; fi
+
 release-engine-place:
-	$(MAKE) -j1 LEVEL=ldpc_engine place abstract
+	$(call release_step,$(MAKE) -j1 LEVEL=ldpc_engine place abstract)
 
 release-engine-grt: release-engine-place
-	$(MAKE) -j1 LEVEL=ldpc_engine grt
-	$(MAKE) -j1 LEVEL=ldpc_engine early-views
+	$(call release_step,$(MAKE) -j1 LEVEL=ldpc_engine grt && $(MAKE) -j1 LEVEL=ldpc_engine early-views)
 
 release-engine: release-engine-grt
-	$(MAKE) -j1 LEVEL=ldpc_engine ROUTE_THREADS=8 route
-	$(MAKE) -j1 LEVEL=ldpc_engine final gds views cell-report
+	$(call release_step,$(MAKE) -j1 LEVEL=ldpc_engine ROUTE_THREADS=8 route && \
+	  $(MAKE) -j1 LEVEL=ldpc_engine final gds views cell-report)
 
 release-engine-signoff: release-engine
-	signoff run signoff/ldpc_engine.toml -j $(RELEASE_JOBS) --record --out build/signoff/ldpc_engine
+	$(call release_step,signoff run signoff/ldpc_engine.toml -j $(RELEASE_JOBS) --record --out build/signoff/ldpc_engine)
 
 release-top-synth:
-	$(MAKE) -j1 LEVEL=ldpc_top synth
+	$(call release_step,$(MAKE) -j1 LEVEL=ldpc_top synth)
 
 release-top-place: release-top-synth release-engine-place
-	$(MAKE) -j1 LEVEL=ldpc_top place
+	$(call release_step,$(MAKE) -j1 LEVEL=ldpc_top place)
 
 release-top-early: release-top-place release-engine-grt
-	$(MAKE) -j1 $(TOP_EARLY_ARGS) route
+	$(call release_step,$(MAKE) -j1 $(TOP_EARLY_ARGS) route)
 
 release-top: release-top-early release-engine
-	$(MAKE) -j1 LEVEL=ldpc_top -o $(TOP_OUT_DIR)/5_3_grt.odb -o $(TOP_OUT_DIR)/5_4_route.odb final gds cell-report
+	$(call release_step,$(MAKE) -j1 LEVEL=ldpc_top $(foreach stage,4_1_gpl 4_2_place 5_1_tree 5_2_cts 5_3_grt 5_4_route,-o $(TOP_OUT_DIR)/$(stage).odb) \
+	  final gds cell-report)
 
 release-top-signoff: release-top release-engine-signoff
-	signoff run signoff/ldpc_top.toml -j $(RELEASE_TOP_JOBS) --record --out build/signoff/ldpc_top
+	$(call release_step,signoff run signoff/ldpc_top.toml -j $(RELEASE_TOP_JOBS) --record --out build/signoff/ldpc_top)
 
 release-scan: release-top
-	$(MAKE) -j1 LEVEL=ldpc_engine scan-shift SHIFT_NETLIST=$(ENGINE_DIR)/6_final.v
-	$(MAKE) -j1 LEVEL=ldpc_top scan-shift SHIFT_NETLIST=$(TOP_OUT_DIR)/6_final.v
-	$(MAKE) -j1 four-state TOP_NETLIST=$(TOP_OUT_DIR)/6_final.v
-	$(MAKE) -j1 LEVEL=ldpc_engine check-placed CHECK_ODB=$(ENGINE_DIR)/6_final.odb
-	$(MAKE) -j1 LEVEL=ldpc_top check-placed CHECK_ODB=$(TOP_OUT_DIR)/6_final.odb
+	$(call release_step,$(MAKE) -j1 LEVEL=ldpc_engine scan-shift SHIFT_NETLIST=$(ENGINE_DIR)/6_final.v && \
+	  $(MAKE) -j1 LEVEL=ldpc_top scan-shift SHIFT_NETLIST=$(TOP_OUT_DIR)/6_final.v && \
+	  $(MAKE) -j1 four-state TOP_NETLIST=$(TOP_OUT_DIR)/6_final.v && \
+	  $(MAKE) -j1 LEVEL=ldpc_engine check-placed CHECK_ODB=$(ENGINE_DIR)/6_final.odb && \
+	  $(MAKE) -j1 LEVEL=ldpc_top check-placed CHECK_ODB=$(TOP_OUT_DIR)/6_final.odb)
 
 release-flat: release-top-signoff
-	$(MAKE) -j1 flat-timing
+	$(call release_step,$(MAKE) -j1 flat-timing)
 
 # HAND-OFF VIEWS
 include flow/handoff.mk
