@@ -463,8 +463,13 @@ write_db $out_dir/5_5_eco.odb
 report_stage 5_eco
 set lines [list "vt_swaps $swaps" "clock_trunk_swaps $clock_swaps" "clock_sink_buffers $sink_buffers" \
              "port_delay_buffers_bypassed $bypassed" "port_registers_lifted $lifted" \
-             "port_delay_buffers_added $port_delays" "eco_new_cells $new_cells" \
-             "eco_rerouted_nets $touched" "router_violations $markers"]
+             "port_delay_buffers_added $port_delays"]
+# Without the reroute no router ran, so no router figure is written.
+if {$reroute} {
+  lappend lines "eco_new_cells $new_cells" "eco_rerouted_nets $touched" "router_violations $markers"
+} else {
+  lappend lines "reroute off"
+}
 set report [open $out_dir/reports/5_eco_timing.txt a]
 puts $report [join $lines "\n"]
 close $report
