@@ -11,11 +11,11 @@ registers do is specified in the interface note. These notes give what the SoC
 needs to place, clock, constrain, power and test the block, and the figures
 behind it.
 
-The block is **not signed off**. The hand-off views come from the routed
-databases of the closure pass (engine E11, top T4e, package H2), and every
-miss that is still open is listed at the end with its figure. Run names (E11, T4e, S-T4e
-and so on) are those of the run table. Figures that we measured for these
-notes name the make target and the log or report that gave them.
+The block is **not signed off**. The hand-off views come from the final
+databases of the release run R1, and every miss that is still open is listed
+at the end with its figure. Run names (R1, E11, T4e and so on) are those of
+the run table. Figures that we measured for these notes name the make target
+and the log or report that gave them.
 
 Outline, pins and layers
 ------------------------
@@ -99,33 +99,34 @@ engine's ``clk`` pin arrival in the top to that mean.
      - engines' registers at the top
      - engine alone, flops / SRAM clock pins (mean)
    * - SS
-     - 708.4 (662.4 to 875.1)
-     - 112.6
-     - 770.2 to 811.5
-     - 368.0 / 284.7
+     - 733.8 (669.6 to 904.8)
+     - 113.2
+     - 805.9 to 824.7
+     - 373.2 / 268.2
    * - TT
-     - 536.9 (501.8 to 683.4)
-     - 84.5
-     - 586.5 to 618.1
-     - 276.2 / 219.4
+     - 556.7 (511.6 to 710.5)
+     - 85.0
+     - 611.3 to 630.3
+     - 281.7 / 208.7
    * - FF
-     - 439.2 (409.8 to 572.1)
-     - 68.6
-     - 478.5 to 503.5
-     - 224.1 / 182.1
+     - 455.6 (422.1 to 598.7)
+     - 69.2
+     - 497.4 to 515.3
+     - 230.3 / 175.4
 
 The port budgets count from the mean arrival at the block's registers, not
 from the pin. The SoC tree must therefore treat the block's ``clk`` pin as a
-sink with 708.4 ps of insertion delay at SS (536.9 at TT, 439.2 at FF) and its
-``reg_clk`` pin as one with 112.6 ps (84.5, 68.6), and balance its own
+sink with 733.8 ps of insertion delay at SS (556.7 at TT, 455.6 at FF) and its
+``reg_clk`` pin as one with 113.2 ps (85.0, 69.2), and balance its own
 registers on the block's ports to those arrivals at each corner. Any skew left
 between them comes out of the budgets below. The delay scales by 1.61 from FF
 to SS on ``clk`` and by 1.64 on ``reg_clk``, so a SoC tree that scales
 differently must be balanced at both ends of that range.
 
-The top's own registers spread over 213 ps at SS, and the engines' registers
-lie 62 to 103 ps after the top's mean (H2). Inside the block these figures are
-covered by the top's sign-off and by flat timing (F2).
+The top's own registers spread over 235 ps at SS, and the engines' registers
+lie 72 to 91 ps after the top's mean (R1). Inside the block these figures are
+covered by the top's sign-off and by flat timing, which in R1 ran only in the
+functional mode at SS.
 
 Port budgets and interface slack
 --------------------------------
@@ -152,40 +153,45 @@ ldpc_top_shift/timing.txt). Setup is taken at SS and hold at FF.
    * - detector
      - ``llr_valid``, ``llr_start``, ``llr_data`` in
      - 425 ps / 0
-     - 24.2
-     - 14.2
+     - 65.6
+     - -38.5 (misses)
    * - buffer manager
      - ``out_ready`` in
      - 470 ps / 0
-     - 5.8
-     - 3.0
+     - 27.0
+     - -13.1 (misses)
    * - buffer manager
      - ``out_valid``, ``out_last``, ``out_data`` out
      - 470 ps / 0
-     - 90.2
-     - 52.8
+     - 72.2
+     - 63.9
    * - register port
      - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` in
      - 1.6 ns / 0 on ``reg_clk``
-     - 2,159.1
-     - 26.5
+     - 2,154.8
+     - 23.1
    * - register port
      - ``reg_ack``, ``reg_rdata`` out
      - 1.6 ns / 0 on ``reg_clk``
-     - 2,150.6
-     - 67.7
+     - 2,158.7
+     - 60.7
    * - resets
      - ``rst_n``, ``reg_rst_n``
      - asynchronous, assertion bounded at 943 ps
-     - 107.2
+     - 89.2
      - no hold check
    * - scan, shift mode
      - ``scan_in`` in, ``scan_out`` out
      - 3.0 ns / 0 (30% of 10 ns)
-     - 6,642.9 in, 6,579.1 out (partial, see Read-back of the package)
-     - 147.9 in, 248.8 out
+     - 6,638.2 in, 6,619.6 out (partial, see Read-back of the package)
+     - 150.2 in, 224.5 out
 
-The tightest are ``out_ready`` at 5.8 ps of setup and 3.0 ps of hold. ``scan_en`` and ``test_mode`` are static in both
+The tightest setup is ``out_ready`` at 27.0 ps. Hold misses at FF on the
+detector's inputs (-38.5 ps) and on ``out_ready`` (-13.1 ps), and in the
+functional mode on the scan inputs (-30.6 ps at FF), because the port
+registers that capture them arrive late against the registers' mean that the
+budgets count from (R1, open). Until that is closed the SoC must hold those
+inputs 38.5 ps past the clock edge at FF. ``scan_en`` and ``test_mode`` are static in both
 modes and have no budget. The request fields of the register port are held
 while ``reg_req`` is 1, and ``reg_rdata`` while ``reg_ack`` is 1, as the
 four-phase protocol requires, so the SoC side only has to meet the 1.6 ns
@@ -382,8 +388,8 @@ On the installed kit it approves 347 of 835 cells (130 LVT, 130 RVT, 87 SLVT)
 and keeps a clock list of 84 (24 buffers, 40 inverters, 20 clock gates), as
 ``make cells`` reports in build/cells/summary.txt. The cell report of each
 routed level found 0 unapproved cells and 0 clock drivers outside the clock
-list, with 12.75% SLVT in the engine (5,103 of 40,011) and 3.82% in the top
-(732 of 19,160) (E11b, T4e). Any cell the SoC adds around the
+list, with 13.31% SLVT in the engine (5,359 of 40,257) and 3.38% in the top
+(674 of 19,938) (R1). Any cell the SoC adds around the
 block, and any ECO inside it, must come from the same lists.
 
 Hand-off package
@@ -491,32 +497,34 @@ Slack is reported, not judged.
      - result
    * - ``ldpc_top``, func
      - 9,841
-     - +4.6
-     - -38.0 (38 endpoints, TNS -642.0), and -11.6 at TT (1)
-     - no input, the engines' ``VDD`` and ``VSS`` (16), 378 outputs
+     - +2.5
+     - -38.5 (90 endpoints, TNS -1,496.9), -10.9 at TT (4), -7.7 at SS (5)
+     - no input, the engines' ``VDD`` and ``VSS`` (16), 367 outputs
      - pass
    * - ``ldpc_top``, shift
-     - 533, with 7,816 unconstrained
-     - +733.3
-     - +8.9
+     - 527, with 7,816 unconstrained
+     - +737.2
+     - +3.4
      - as above
      - pass, partial
    * - ``ldpc_engine``, func
      - 10,784
-     - +2.4
-     - +0.7
+     - +1.6
+     - -1.3 (1 endpoint)
      - no input, 317 outputs
      - pass
    * - ``ldpc_engine``, shift
-     - 1,849, with 5,423 unconstrained
-     - +9,069.5
+     - 1,974, with 5,312 unconstrained
+     - +4,583.4
      - +6.0
      - as above
      - pass, partial
 
-In the functional mode the read-back gives the same worst slack, total and
-violating endpoints as sign-off at both levels (S-E11, S-T4e), so the package
-carries the timing that sign-off judged. The shift mode is partial. With the
+These are R1's read-back. In the functional mode the top's hold at FF is
+-38.7 ps on 90 endpoints (TNS -1.5 ns) in R1's sign-off and -38.5 ps on 90
+(TNS -1,496.9 ps) in the read-back, and the engine's is -1.3 ps on one
+endpoint in both, so the package carries the timing that sign-off judged to
+within 0.2 ps. The shift mode is partial. With the
 kit's Liberty, OpenSTA passes no clock through a clock gate whose ``SE`` is held at
 1, so every register behind a gate is unconstrained there. Sign-off times those registers, and a SoC
 timer that honours the gate's function will too.
@@ -535,20 +543,20 @@ What the figures rest on
 - The SRAM and register-file views are typical-only, derated 10% each way in
   the engine's SDC. Every slack that involves a macro, and the macros' power,
   are estimates.
-- The top was floorplanned, built and routed on the views of the engine after
-  its global route (T4), whose LEF equals the routed engine's. Its ECO stage,
-  final files, the package and its read-back use the routed engine's views,
-  as sign-off did (T4e, S-T4e).
+- The top was placed on the placed engine's abstract and its tree and routes
+  built on the views of the engine after its global route, whose LEF equals
+  the routed engine's. Its ECO stage, final files, the package and its
+  read-back use the routed engine's views, as sign-off did (R1).
 - One extraction serves all three corners, since the kit has one set of
   extraction rules.
 - The top's timing model and these notes time the engine only through its
-  model. Paths inside the engines are covered by the engine's sign-off
-  (S-E11) and by flat timing (F2).
+  model. Paths inside the engines are covered by the engine's sign-off and by
+  flat timing, which in R1 ran in the functional mode at SS only (R1).
 - The read-back uses the kit's Liberty files as shipped. Sign-off reads a
   copy of the sequential libraries whose clock-gate arcs carry no condition,
   so it also times the registers behind the gates in the shift mode.
-- The package was made from the constraints that sign-off read (S-E11,
-  S-T4e) and the final databases of E11 and T4e (H2), which were not rebuilt.
+- The package was made from the constraints that sign-off read and the final
+  databases of the release run, which were not rebuilt (R1).
 - IR drop assumes the plan's bump array and the workload's activity at TT.
 
 Open items
