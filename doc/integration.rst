@@ -290,12 +290,12 @@ count its own drop against a budget of its own.
      - 1.0%
      - 0.92%
      - 0.86%
-     - S-E11
+     - R1
    * - top
      - 1.5%
      - 2.03%
      - 2.01%
-     - S-T4e, open
+     - R1, open
    * - block, the sum
      - 2.5%
      - 2.95%
@@ -307,11 +307,11 @@ count its own drop against a budget of its own.
      - -0.37 points
      -
 
-The engine draws 113.9 mW on the workload at TT (S-E11), and its drop leaves
+The engine draws 113.7 mW on the workload at TT (R1), and its drop leaves
 0.08 and 0.14 points of its share unused. The top's new grid (M8 and M9 at
 2 um on a 6 um pitch, M7 pairs over each engine) took its drop from 9.81% and
-11.92% (S-T3) to 2.03% and 2.01%, worst over ``g_engine[6]`` and
-``g_engine[3]``. Sign-off draws each engine's current at the middle of its M6
+11.92% (S-T3) to 2.03% and 2.01% (S-T4e, and R1 again), worst over
+``g_engine[6]`` and ``g_engine[3]``. Sign-off draws each engine's current at the middle of its M6
 straps, and M8 and M9 are already at the deck's widest straps, so the block
 exceeds its budget by 0.45 points on VDD and 0.37 on VSS, and nothing is left
 for the SoC.
@@ -571,54 +571,57 @@ Open items
    * - top IR drop
      - 2.03% on VDD and 2.01% on VSS against 1.5%, worst over ``g_engine[6]``
        and ``g_engine[3]``
-     - S-T4e
+     - R1
    * - top hold
-     - -38.0 ps at FF (38 endpoints, 0.642 ns in all) and -11.6 ps at TT, the
-       engines' return words into their return links
-     - T4e, S-T4e
+     - -38.7 ps at FF on 90 endpoints (1.5 ns in all), -11.1 ps at TT and
+       -7.2 ps at SS: the detector's ``llr_data``, the scan inputs and
+       ``out_ready`` into port registers whose clock arrives late, and the
+       engines' return words into their return links (-30.6 ps)
+     - R1
    * - top slew
-     - 227 pins over 0.32 ns at SS, worst 0.480 ns, the dispatch stages'
-       channel wires; 6 at TT, 2 at FF
-     - S-T4e
+     - 2 pins over 0.32 ns at SS (0.335 ns), the register file's counter
+       clock-gate enables
+     - R1
    * - top clock-pin slew
-     - 208.7 ps at TT against 60 ps on 24 of 4,375 pins
-     - S-T4e
+     - 166.6 ps at TT against 60 ps on 40 of 4,375 pins
+     - R1
    * - top port skew
-     - 75.6 ps at SS against 47 ps, ``u_output_skid/skid_valid`` at 803 ps
-       against the port registers' mean of 728 ps
-     - S-T4e
+     - 120.8 ps at SS against 47.2 ps, ``u_llr_packer/in_data[8]`` at 873.5 ps
+       against the port registers' mean of 752.7 ps, 16 of 89 over
+     - R1
    * - engines' clock balance
-     - the engines' registers lie 62 to 103 ps after the top registers' mean
-       at SS, because the balance counts the engine by its view's shortest and
-       longest clock path
-     - H2, T4e
-   * - engine routing and LVS
-     - 3 M4 shorts at the pin edge of ``g_post[3]``, one of them between VSS
-       and ``g_post[3].u_ram/macro_data[24]``, which LVS reports
-     - S-E11
+     - the engines' flops lie about 100 ps after the top registers' balance
+       point at SS, kept on purpose (the plan's section Timing budgets)
+     - R1
+   * - engine routing
+     - 2 M4 shorts between a net and an SRAM's own obstruction at its pin
+       edge, at ``g_msg[1]`` and ``g_post[3]``; LVS finds no short
+     - R1
+   * - engine hold
+     - -1.3 ps at FF on 1 of 10,714 endpoints, a flop wired straight into a
+       scan input
+     - R1
    * - engine clock-pin slew
-     - 61.2 ps at TT against 60 ps on 5 of 4,466 pins
-     - S-E11
+     - 66.5 ps at TT against 60 ps on 6 of 4,466 pins
+     - R1
    * - engine slew
-     - 12 pins over 0.32 ns at SS (worst 0.366 ns), one at TT and at FF
-     - S-E11
+     - 13 pins over 0.32 ns at SS, worst 0.352 ns
+     - R1
    * - flat timing
-     - -67.8 ps of hold at FF through the engines' boundaries (the return
-       words), and -76.5 ps of setup on ``out_ready`` and ``llr_data``, where
-       the flat run counts the port budgets from a register inside an engine
-     - F2
+     - the functional mode at SS only: +1.6 ps inside the engines, +6.1 ps
+       through their boundaries, -54.4 ps at 4 port endpoints where the flat
+       run counts the port budgets from a register inside an engine; hold at
+       FF and the shift mode were not run in R1 (F2, on the closure pass,
+       had -67.8 ps of hold through the boundaries)
+     - R1, F2
    * - post-route repair
-     - threshold-voltage swaps only, since a reroute costs about as much as
-       the first route; misses that need a buffer stay
-     - E11b
+     - the release's ECO stage swaps threshold voltages only; misses that need
+       a buffer stay, and the top's ECO with buffers and a reroute is a trial
+     - R1, T5e
    * - bench time
-     - about 56 s against the tool's 40 s guidance
-     - M9
-   * - early sign-off of the top
-     - the early run reads the placed engine's SS view at every corner, which
-       counts as a typical-only view
-     - M6
-   * - release run
-     - ``make signoff`` has not run, so the package comes from E11 and T4e,
-       which were built by separate runs
-     - H2
+     - 62 s against the tool's 40 s guidance
+     - R1
+   * - shift-mode reset bound
+     - the resets' assertion path is bounded at 10 ns in the shift mode, which
+       the locked 0.943 ns for the crossings does not allow
+     - R1
