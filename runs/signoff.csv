@@ -3,18 +3,18 @@ ldpc_engine,bench_codeword_interval_cycles,4800
 ldpc_engine,bench_lost_codewords,0
 ldpc_engine,bench_steady_from_ns,35988
 ldpc_engine,bench_steady_to_ns,72199
-ldpc_engine,cell_area_um2,4566.7
+ldpc_engine,cell_area_um2,4603.88
 ldpc_engine,core_area_um2,41183.3
 ldpc_engine,die_area_um2,41807.5
 ldpc_engine,excepted_endpoints,0
 ldpc_engine,exceptions,4
-ldpc_engine,hold_slack_ns,0.000681
+ldpc_engine,hold_slack_ns,-0.001272
 ldpc_engine,period_ns,0.943
-ldpc_engine,power_mw,113.911
-ldpc_engine,setup_slack_ns,0.002405
+ldpc_engine,power_mw,113.738
+ldpc_engine,setup_slack_ns,0.001579
 ldpc_engine,synth_cells,32016
 ldpc_engine,timed_endpoints,21568
-ldpc_engine,wire_length_um,492723
+ldpc_engine,wire_length_um,492135
 ldpc_top,bench_codeword_interval_cycles,4800
 ldpc_top,bench_lost_codewords,0
 ldpc_top,bench_steady_from_ns,35988

@@ -10,14 +10,16 @@ macros, and the block holds 128 macros.
 
 ![routed top level with the eight routed engines merged, release run R1](doc/pictures/ldpc_top_layout.png)
 
-The design is **not signed off**. Release 1.0 is declared from the release
-run R1 (section Release below) with the misses that closure has not removed,
-each listed in [signoff/pending](signoff/pending) with its figure and cause.
-The RTL is frozen at commit ab87280 (the plan's section RTL freeze), with one
-change since that run E10 called for: each row unit registers its own copy of
-the message-bank select.
+The design is **not signed off**, and release 1.0 is not declared yet: the
+release run R1 (section Release below) routed both levels, signed off the
+engine and built the hand-off package, but the top's sign-off did not finish.
+Every miss that closure has not removed is listed in
+[signoff/pending](signoff/pending) with its figure and cause. The RTL is
+frozen at commit ab87280 (the plan's section RTL freeze), with one change
+since that run E10 called for: each row unit registers its own copy of the
+message-bank select.
 
-What is closed, from R1's sign-off at both levels: the bench, coverage,
+What is closed, from R1's sign-off at both levels (the top's as far as it ran): the bench, coverage,
 mutants, equivalence, gate-level simulation, crossings, constraints, power,
 setup at every corner at both levels, the engine's IR drop and DRC, the
 approved cell list and the SLVT share at both levels, and scan
@@ -30,26 +32,34 @@ Every figure below names its run.
 
 ## Release
 
-Release 1.0 is commit 419354c. Its figures come from run R1 (runs/index.rst):
-`make signoff` on a clean clone with an empty build folder, started at 53a98d8
-and continued at 419354c, which changes only the ECO stage's swaps so that
-they pass over the engine's dont_touch face buffers, after the first make
-stopped there. The stages before the ECO stage were not run again, and the
-steps after it ran with the release's own make command lines. The verdicts:
+Release 1.0 is to be declared from one `make signoff` on a clean checkout
+whose verdicts at both levels this section quotes; that has not happened yet.
+The latest release run is R1 (runs/index.rst): `make signoff` on a clean
+clone with an empty build folder, started at 53a98d8 and continued at
+419354c, which changes only the ECO stage's swaps so that they pass over the
+engine's dont_touch face buffers, after the first make stopped there. The
+stages before the ECO stage were not run again, and the steps after it ran
+with the release's own make command lines. The engine's verdict:
 
     SIGNOFF FAIL ldpc_engine (not signed off): 22 passed; failed: routing, lvs, slack; open: clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-    TOP_VERDICT
 
 The engine's `routing` and `lvs` fail on two things: the two router shorts
 between a net and an SRAM's own obstruction (`rules/Short/M4`, open under its
 row), and two pending rows for a short that the trace no longer finds (the
-shorts of E11), which sign-off asks to remove; `slack` fails on one scan path
-that misses hold at FF by 1.3 ps. `signoff run --release` was not run, since
-checks remain open. The hand-off package (`make handoff`) was built from R1's
-final databases and read back (`make handoff-check`, run R1). Flat timing ran
+shorts of E11), which sign-off asks to remove, and which are now removed;
+`slack` fails on one scan path that misses hold at FF by 1.3 ps.
+
+The top's sign-off gave no verdict: it was stopped in its DRC, with
+DRC_DONE of 801 windows checked, so that its results could be recorded. Of the checks
+that finished, 19 pass (LVS on the merged GDS, mutants, bench, coverage and
+gate-level simulation among them), and slack (hold), electrical, clocks, sdc
+and ir are open; drc, routing and levels did not finish. The hand-off
+package (`make handoff`) was built from R1's final databases and read back
+(`make handoff-check`), and scan shift, four-state simulation and the
+floorplan checks passed on the final netlists and databases. Flat timing ran
 in the functional mode at SS only: its FF session was killed by the kernel
 for memory while the top's sign-off ran beside it, and the shift mode did not
-run (R1).
+run. `signoff run --release` was not run, since checks remain open.
 
 ## Targets and results
 
@@ -77,14 +87,15 @@ run (R1).
 | top cells | about 12,000 | 13,578 synthesized, 19,938 routed | R1 |
 | static IR drop | 2.5% per rail (1.5% top, 1.0% engine) | engine 0.92% VDD, 0.86% VSS at 113.7 mW; top 2.03% VDD, 2.01% VSS, worst over `g_engine[6]` and `g_engine[3]` | R1 |
 | sign-off, engine | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; routing, LVS and slack fail, clocks and electrical open | R1 |
-| sign-off, top | SIGNOFF PASS | TOP_SIGNOFF | R1 |
+| sign-off, top | SIGNOFF PASS | no verdict: stopped in DRC; 19 checks pass, LVS and mutants among them; slack (hold), electrical, clocks, sdc and ir open; drc, routing and levels not finished | R1 |
 | scan chains | every flop on a chain, chains by clock | engine 2 chains of 2,233; top 10 chains over its 4,363 flops, chains 0 to 7 through both chains of one engine (4,942 each); all shifted clean on the final netlists | R1 |
 | no unknown control output after reset | four-state simulation | out_valid, out_last, reg_ack known, final top netlist | R1 |
-| routing, DRC, LVS | clean | engine: 2 router shorts at SRAM pin edges, DRC passes; top: 0 router violations, TOP_DRC | R1 |
+| routing, DRC, LVS | clean | engine: 2 router shorts at SRAM pin edges, DRC passes; top: 0 router violations from the router, LVS passes on the merged GDS; sign-off's DRC and routing checks did not finish | R1 |
 
 The runs are listed in [runs/index.rst](runs/index.rst), with the release
-run's own record under R1, and runs/signoff.csv holds the figures of R1's
-sign-off at both levels.
+run's own record under R1. runs/signoff.csv holds the figures that sign-off
+recorded: the engine's from R1, the top's still from S-T4e, since R1's top
+sign-off did not finish.
 
 ## Open
 
@@ -114,8 +125,10 @@ figure and cause.
 - **Flat timing.** Only the functional mode at SS ran in R1 (above).
 - **Bench and CI time.** The top bench's runs take 62 s in all against
   the tool's 40 s (R1), and CI took about 25 to 37 minutes (M8, M10).
-- **Release run time.** R1 took TOTAL_TIME against the aim of about five
-  hours; both detailed routes ran side by side for about 2 h 35 min.
+- **Release run time.** R1 reached the top's sign-off after 4 h 29 min, and
+  that sign-off needs about three more hours at R1's DRC rate, against the
+  aim of about five hours in all; both detailed routes ran side by side for
+  2 h 34 min.
 
 ## Documents
 
