@@ -248,6 +248,19 @@ proc signal_loads {net} {
   return $loads
 }
 
+# A buffer taken out of a net: its loads move to its input net.
+proc bypass_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  odb::dbInst_destroy $inst
+  foreach load $loads {
+    $load disconnect
+    $load connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
 # GATED BRANCHES
 # The builder puts the clock gates on a tree of their own beside the
 # registers' tree and balances the two by delay buffers that it sizes before
@@ -262,15 +275,7 @@ proc remove_delay_buffers {clock_net} {
   set removed 0
   foreach inst [tree_cells $clock_net] {
     if {![string match *delaybuf_* [$inst getName]]} { continue }
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    odb::dbInst_destroy $inst
-    foreach load $loads {
-      $load disconnect
-      $load connect $input
-    }
-    odb::dbNet_destroy $output
+    bypass_buffer $inst
     incr removed
   }
   return $removed

@@ -298,18 +298,6 @@ proc clock_sink_buffers {threshold} {
 # one level up the tree. Late registers move in the first round only, since a
 # move is a whole buffer's delay; in every round each early register then gets
 # a delay buffer more, until all lie within the aim.
-proc bypass_buffer {inst} {
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  odb::dbInst_destroy $inst
-  foreach load $loads {
-    $load disconnect
-    $load connect $input
-  }
-  odb::dbNet_destroy $output
-}
-
 proc port_register_skew {aim} {
   set block [ord::get_db_block]
   set clock_net [[$block findBTerm clk] getNet]
