@@ -11,22 +11,23 @@ macros, and the block holds 128 macros.
 ![routed top level with the eight routed engines merged, release run R1](doc/pictures/ldpc_top_layout.png)
 
 The design is **not signed off**, and release 1.0 is not declared yet: the
-release run R1 (section Release below) routed both levels, signed off the
-engine and built the hand-off package, but the top's sign-off did not finish.
+release run R1 (section Release below) routed both levels, ran the engine's
+sign-off and built the hand-off package, but the top's sign-off did not finish.
 Every miss that closure has not removed is listed in
 [signoff/pending](signoff/pending) with its figure and cause. The RTL is
 frozen at commit ab87280 (the plan's section RTL freeze), with one change
 since that run E10 called for: each row unit registers its own copy of the
 message-bank select.
 
-What is closed, from R1's sign-off at both levels (the top's as far as it ran): the bench, coverage,
-mutants, equivalence, gate-level simulation, crossings, constraints, power,
-setup at every corner at both levels, the engine's IR drop and DRC, the
-approved cell list and the SLVT share at both levels, and scan
-shift and four-state simulation on the final netlists. What is open: the
-engine's two router shorts at SRAM pin edges, hold at FF at both levels, slew
-and clock-pin slew, the top's port-register skew and IR drop, and the
-shift-mode reset bound against the locked limit (section Open).
+What is closed, from R1's sign-off at both levels (the top's as far as it
+ran): the bench, coverage, mutants, equivalence, gate-level simulation,
+crossings, power, the engine's constraints, setup at every corner at both
+levels, the engine's IR drop and DRC, the approved cell list and the SLVT
+share at both levels, and scan shift and four-state simulation on the final
+netlists. What is open: the engine's two router shorts at SRAM pin edges, hold
+at FF at both levels, slew and clock-pin slew, the top's port-register skew
+and IR drop, and the shift-mode reset bound against the locked limit (section
+Open).
 
 Every figure below names its run.
 
@@ -62,6 +63,9 @@ for memory while the top's sign-off ran beside it, and the shift mode did not
 run. `signoff run --release` was not run, since checks remain open.
 
 ## Targets and results
+
+The figures of R1 come from commit 419354c; older runs were made on the
+committed scripts of their day (runs/index.rst).
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
