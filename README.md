@@ -51,10 +51,10 @@ shorts of E11), which sign-off asks to remove, and which are now removed;
 `slack` fails on one scan path that misses hold at FF by 1.3 ps.
 
 The top's sign-off gave no verdict: it was stopped in its DRC, with
-DRC_DONE of 801 windows checked, so that its results could be recorded. Of the checks
-that finished, 19 pass (LVS on the merged GDS, mutants, bench, coverage and
-gate-level simulation among them), and slack (hold), electrical, clocks, sdc
-and ir are open; drc, routing and levels did not finish. The hand-off
+250 of 801 windows checked after 43 minutes, so that its results could be recorded. Of the checks
+that finished, 20 pass (LVS on the merged GDS, routing with 0 violations,
+mutants, bench, coverage and gate-level simulation among them), and slack (hold), electrical, clocks, sdc
+and ir are open; drc and levels did not finish. The hand-off
 package (`make handoff`) was built from R1's final databases and read back
 (`make handoff-check`), and scan shift, four-state simulation and the
 floorplan checks passed on the final netlists and databases. Flat timing ran
@@ -91,10 +91,10 @@ committed scripts of their day (runs/index.rst).
 | top cells | about 12,000 | 13,578 synthesized, 19,938 routed | R1 |
 | static IR drop | 2.5% per rail (1.5% top, 1.0% engine) | engine 0.92% VDD, 0.86% VSS at 113.7 mW; top 2.03% VDD, 2.01% VSS, worst over `g_engine[6]` and `g_engine[3]` | R1 |
 | sign-off, engine | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; routing, LVS and slack fail, clocks and electrical open | R1 |
-| sign-off, top | SIGNOFF PASS | no verdict: stopped in DRC; 19 checks pass, LVS and mutants among them; slack (hold), electrical, clocks, sdc and ir open; drc, routing and levels not finished | R1 |
+| sign-off, top | SIGNOFF PASS | no verdict: stopped in DRC; 20 checks pass, LVS, routing and mutants among them; slack (hold), electrical, clocks, sdc and ir open; drc and levels not finished | R1 |
 | scan chains | every flop on a chain, chains by clock | engine 2 chains of 2,233; top 10 chains over its 4,363 flops, chains 0 to 7 through both chains of one engine (4,942 each); all shifted clean on the final netlists | R1 |
 | no unknown control output after reset | four-state simulation | out_valid, out_last, reg_ack known, final top netlist | R1 |
-| routing, DRC, LVS | clean | engine: 2 router shorts at SRAM pin edges, DRC passes; top: 0 router violations from the router, LVS passes on the merged GDS; sign-off's DRC and routing checks did not finish | R1 |
+| routing, DRC, LVS | clean | engine: 2 router shorts at SRAM pin edges, DRC passes; top: routing passes with 0 violations and LVS on the merged GDS; sign-off's DRC did not finish | R1 |
 
 The runs are listed in [runs/index.rst](runs/index.rst), with the release
 run's own record under R1. runs/signoff.csv holds the figures that sign-off
@@ -130,7 +130,7 @@ figure and cause.
 - **Bench and CI time.** The top bench's runs take 62 s in all against
   the tool's 40 s (R1), and CI took about 25 to 37 minutes (M8, M10).
 - **Release run time.** R1 reached the top's sign-off after 4 h 29 min, and
-  that sign-off needs about three more hours at R1's DRC rate, against the
+  that sign-off needs about three hours at R1's DRC rate, against the
   aim of about five hours in all; both detailed routes ran side by side for
   2 h 34 min.
 
