@@ -11,8 +11,9 @@ registers do is specified in the interface note. These notes give what the SoC
 needs to place, clock, constrain, power and test the block, and the figures
 behind it.
 
-The block is **not signed off**. The hand-off views come from the final
-databases of the release run R1, and every miss that is still open is listed
+The block is **not signed off**: release 1.0 comes from the release run R1,
+whose sign-off verdict is SIGNOFF FAIL at both levels. The hand-off views come
+from the final databases of R1, and every miss that is still open is listed
 at the end with its figure. Run names (R1, E11, T4e and so on) are those of
 the run table. Figures that we measured for these notes name the make target
 and the log or report that gave them.
@@ -125,8 +126,8 @@ differently must be balanced at both ends of that range.
 
 The top's own registers spread over 235 ps at SS, and the engines' registers
 lie 72 to 91 ps after the top's mean (R1). Inside the block these figures are
-covered by the top's sign-off and by flat timing, which in R1 ran only in the
-functional mode at SS.
+covered by the top's sign-off and by flat timing, which ran in both modes at
+SS and FF on R1's final netlists (R1).
 
 Port budgets and interface slack
 --------------------------------
@@ -551,7 +552,10 @@ What the figures rest on
   extraction rules.
 - The top's timing model and these notes time the engine only through its
   model. Paths inside the engines are covered by the engine's sign-off and by
-  flat timing, which in R1 ran in the functional mode at SS only (R1).
+  flat timing (R1). Flat timing reads the engines' return words 30.6 ps worse
+  in hold at FF than the top's sign-off does through the engine's FF view
+  (-61.2 against -30.6 ps), and the cause of that difference was not found,
+  so the view's hold figures at the engine's outputs are not conservative.
 - The read-back uses the kit's Liberty files as shipped. Sign-off reads a
   copy of the sequential libraries whose clock-gate arcs carry no condition,
   so it also times the registers behind the gates in the shift mode.
@@ -608,12 +612,14 @@ Open items
      - 13 pins over 0.32 ns at SS, worst 0.352 ns
      - R1
    * - flat timing
-     - the functional mode at SS only: +1.6 ps inside the engines, +6.1 ps
-       through their boundaries, -54.4 ps at 4 port endpoints where the flat
-       run counts the port budgets from a register inside an engine; hold at
-       FF and the shift mode were not run in R1 (F2, on the closure pass,
-       had -67.8 ps of hold through the boundaries)
-     - R1, F2
+     - functional mode: setup +1.6 ps inside the engines and +6.1 ps through
+       their boundaries, -54.4 ps at 4 port endpoints where the flat run
+       counts the port budgets from a register inside an engine; hold at FF
+       -1.3 ps inside the engines (the engine's scan path, in each copy) and
+       -61.2 ps through the boundaries on 65 endpoints, the engines' return
+       words into the return links; the shift mode meets setup (+737.2 ps)
+       and hold (+3.4 ps)
+     - R1
    * - post-route repair
      - the release's ECO stage swaps threshold voltages only; misses that need
        a buffer stay, and the top's ECO with buffers and a reroute is a trial

@@ -19,16 +19,16 @@ ldpc_top,bench_codeword_interval_cycles,4800
 ldpc_top,bench_lost_codewords,0
 ldpc_top,bench_steady_from_ns,35988
 ldpc_top,bench_steady_to_ns,72199
-ldpc_top,cell_area_um2,2969.8
+ldpc_top,cell_area_um2,3054.73
 ldpc_top,core_area_um2,386045
 ldpc_top,die_area_um2,388327
 ldpc_top,excepted_endpoints,412
 ldpc_top,exceptions,10
-ldpc_top,hold_slack_ns,-0.038048
+ldpc_top,hold_slack_ns,-0.038656
 ldpc_top,max_delays_ns,10.943
 ldpc_top,period_ns,0.943
-ldpc_top,power_mw,914.654
-ldpc_top,setup_slack_ns,0.004587
+ldpc_top,power_mw,913.245
+ldpc_top,setup_slack_ns,0.002483
 ldpc_top,synth_cells,13578
 ldpc_top,timed_endpoints,19675
-ldpc_top,wire_length_um,493158
+ldpc_top,wire_length_um,494018

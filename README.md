@@ -8,39 +8,42 @@ check and a status word. It targets ASAP7 at 943 ps (SS, 0.63 V, 100 C) with
 the product's approved cell list. Each engine holds 16 row units and 16 SRAM
 macros, and the block holds 128 macros.
 
-![routed top level with the eight routed engines merged, release run R1](doc/pictures/ldpc_top_layout.png)
+![routed top level with the eight routed engines merged, release 1.0 (run R1)](doc/pictures/ldpc_top_layout.png)
 
-The design is **not signed off**, and release 1.0 is not declared yet: the
-release run R1 (section Release below) routed both levels, ran the engine's
-sign-off and built the hand-off package, but the top's sign-off did not finish.
-Every miss that closure has not removed is listed in
-[signoff/pending](signoff/pending) with its figure and cause. The RTL is
-frozen at commit ab87280 (the plan's section RTL freeze), with one change
-since that run E10 called for: each row unit registers its own copy of the
-message-bank select.
+The design is **not signed off**. Release 1.0 is declared (section Release)
+from the release run R1, which routed both levels, ran `signoff` at both and
+built the hand-off package: both verdicts are SIGNOFF FAIL, and every miss
+that closure has not removed is listed in [signoff/pending](signoff/pending)
+with its figure and cause. The RTL is frozen at commit ab87280 (the plan's
+section RTL freeze), with one change since that run E10 called for: each row
+unit registers its own copy of the message-bank select.
 
-What is closed, from R1's sign-off at both levels (the top's as far as it
-ran): the bench, coverage, mutants, equivalence, gate-level simulation,
-crossings, power, the engine's constraints, setup at every corner at both
-levels, the engine's IR drop and DRC, the approved cell list and the SLVT
+What is closed, from R1's sign-off at both levels: the bench, coverage,
+mutants, equivalence, gate-level simulation, crossings, power, constraints,
+setup at every corner at both levels, DRC at both levels, LVS at the top on
+the merged GDS, the engine's IR drop, the approved cell list and the SLVT
 share at both levels, and scan shift and four-state simulation on the final
-netlists. What is open: the engine's two router shorts at SRAM pin edges, hold
-at FF at both levels, slew and clock-pin slew, the top's port-register skew
-and IR drop, and the shift-mode reset bound against the locked limit (section
-Open).
+netlists. What is open: the engine's two router shorts at SRAM pin edges,
+hold at FF at both levels (and through the engine boundaries in flat timing),
+slew and clock-pin slew, the top's port-register skew and IR drop, and the
+shift-mode reset bound against the locked limit (section Open).
 
 Every figure below names its run.
 
 ## Release
 
-Release 1.0 is to be declared from one `make signoff` on a clean checkout
-whose verdicts at both levels this section quotes; that has not happened yet.
-The latest release run is R1 (runs/index.rst): `make signoff` on a clean
-clone with an empty build folder, started at 53a98d8 and continued at
-419354c, which changes only the ECO stage's swaps so that they pass over the
-engine's dont_touch face buffers, after the first make stopped there. The
-stages before the ECO stage were not run again, and the steps after it ran
-with the release's own make command lines. The engine's verdict:
+**Release 1.0 is commit 419354c**, built by the release run R1
+(runs/index.rst, R1): `make signoff` on a clean clone with an empty build
+folder, started at 53a98d8 and continued at 419354c, which changes only the
+ECO stage's swaps so that they pass over the engine's dont_touch face
+buffers, after the first make stopped there. The stages before the ECO stage
+were not run again, and the steps after it ran with the release's own make
+command lines. The hand-off package (`make handoff`) was built from R1's
+final databases and read back in fresh sessions (`make handoff-check`). The
+block is not signed off, and `signoff run --release` was not run, since
+checks remain open at both levels.
+
+The engine's verdict, from R1:
 
     SIGNOFF FAIL ldpc_engine (not signed off): 22 passed; failed: routing, lvs, slack; open: clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
@@ -50,17 +53,25 @@ row), and two pending rows for a short that the trace no longer finds (the
 shorts of E11), which sign-off asks to remove, and which are now removed;
 `slack` fails on one scan path that misses hold at FF by 1.3 ps.
 
-The top's sign-off gave no verdict: it was stopped in its DRC, with
-250 of 801 windows checked after 43 minutes, so that its results could be recorded. Of the checks
-that finished, 20 pass (LVS on the merged GDS, routing with 0 violations,
-mutants, bench, coverage and gate-level simulation among them), and slack (hold), electrical, clocks, sdc
-and ir are open; drc and levels did not finish. The hand-off
-package (`make handoff`) was built from R1's final databases and read back
-(`make handoff-check`), and scan shift, four-state simulation and the
-floorplan checks passed on the final netlists and databases. Flat timing ran
-in the functional mode at SS only: its FF session was killed by the kernel
-for memory while the top's sign-off ran beside it, and the shift mode did not
-run. `signoff run --release` was not run, since checks remain open.
+The top's verdict, on R1's final files (its first sign-off in R1 was stopped
+in DRC; the second ran whole, alone on the machine, in the next session, with
+the pending rows that state R1's figures):
+
+    SIGNOFF FAIL ldpc_top (not signed off): 22 passed; failed: levels; open: ir, slack, clocks, electrical, sdc; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+At the top, `levels` fails only because the engine's verdict is FAIL; DRC,
+LVS on the merged GDS, routing (0 violations) and mutants pass; hold at FF,
+slew, clock-pin slew, port-register skew, IR drop and the shift-mode reset
+bound are open under their rows. Flat timing ran in both modes at SS and FF
+on R1's final netlists and SPEF (its FF and shift sessions in the next
+session, after the top's sign-off), and scan shift, four-state simulation
+and the floorplan checks passed on the final netlists and databases.
+
+Commits after 419354c change records, documents and pending rows, and in
+the flow only: the release steps' marks that let a second `make release`
+pass over steps that ended well (the same make command lines); the ECO
+report's router line; and one `bypass_buffer` helper for two copies of the
+same nine lines.
 
 ## Targets and results
 
@@ -71,7 +82,7 @@ committed scripts of their day (runs/index.rst).
 | --- | --- | --- | --- |
 | core clock, engine | 943 ps at SS, 28 ps uncertainty, 5% OCV | setup WNS +1.6 ps, TNS 0, after the ECO stage (routed -7.3 ps) | R1 |
 | core clock, top | 943 ps at SS | setup WNS +2.5 ps at SS, every corner met in both modes (routed -22.1 ps, after the ECO stage -0.7 ps on the final stage's own timing) | R1 |
-| across the hierarchy | 943 ps at SS | flat, functional mode at SS: +1.6 ps inside the engines, +6.1 ps through the engine boundaries; -54.4 ps on 4 endpoints at the ports, where the flat run counts the port budgets from a register inside an engine; hold at FF and the shift mode not run | R1 |
+| across the hierarchy | 943 ps at SS, no hold violation at FF, in both modes | flat, functional mode: setup +1.6 ps inside the engines and +6.1 ps through the engine boundaries, -54.4 ps on 4 endpoints at the ports, where the flat run counts the port budgets from a register inside an engine; hold at FF -1.3 ps inside the engines (the engine's own scan path, 8 copies) and -61.2 ps through the boundaries on 65 endpoints, the engines' return words into the return links; shift mode met (setup +737.2 ps, hold +3.4 ps) | R1 |
 | hold at FF, engine | no violation | -1.3 ps on 1 of 10,714 endpoints, the scan path from `g_row[8].u_row/x[3]` to `g_post[2].u_ram/read_data[61]/SI`; every other corner met | R1 |
 | hold at FF, top | no violation | -38.7 ps at FF on 90 endpoints (TNS -1.5 ns), -11.1 ps at TT, -7.2 ps at SS: the detector's and the scan inputs into port registers whose clock arrives late, and the engines' return words (-30.6 ps) | R1 |
 | clock trees | clock-pin slew 60 ps at TT, port registers within 47.2 ps | engine 66.5 ps at TT on 6 of 4,466 pins; top 166.6 ps on 40 of 4,375 pins, port registers 120.8 ps apart at SS (16 of 89 over) | R1 |
@@ -91,15 +102,14 @@ committed scripts of their day (runs/index.rst).
 | top cells | about 12,000 | 13,578 synthesized, 19,938 routed | R1 |
 | static IR drop | 2.5% per rail (1.5% top, 1.0% engine) | engine 0.92% VDD, 0.86% VSS at 113.7 mW; top 2.03% VDD, 2.01% VSS, worst over `g_engine[6]` and `g_engine[3]` | R1 |
 | sign-off, engine | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; routing, LVS and slack fail, clocks and electrical open | R1 |
-| sign-off, top | SIGNOFF PASS | no verdict: stopped in DRC; 20 checks pass, LVS, routing and mutants among them; slack (hold), electrical, clocks, sdc and ir open; drc and levels not finished | R1 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass, DRC, LVS, routing and mutants among them; levels fails on the engine's verdict; slack (hold), electrical, clocks, sdc and ir open | R1 |
 | scan chains | every flop on a chain, chains by clock | engine 2 chains of 2,233; top 10 chains over its 4,363 flops, chains 0 to 7 through both chains of one engine (4,942 each); all shifted clean on the final netlists | R1 |
 | no unknown control output after reset | four-state simulation | out_valid, out_last, reg_ack known, final top netlist | R1 |
-| routing, DRC, LVS | clean | engine: 2 router shorts at SRAM pin edges, DRC passes; top: routing passes with 0 violations and LVS on the merged GDS; sign-off's DRC did not finish | R1 |
+| routing, DRC, LVS | clean | engine: 2 router shorts at SRAM pin edges, DRC passes; top: routing with 0 violations, DRC and LVS on the merged GDS pass | R1 |
 
 The runs are listed in [runs/index.rst](runs/index.rst), with the release
 run's own record under R1. runs/signoff.csv holds the figures that sign-off
-recorded: the engine's from R1, the top's still from S-T4e, since R1's top
-sign-off did not finish.
+recorded from R1 at both levels.
 
 ## Open
 
@@ -126,13 +136,17 @@ figure and cause.
   core period of each mode, 10 ns in the shift mode, which the locked
   max_delay_ns of 0.943 ns (stated for the crossings) does not allow; the
   crossings keep 0.943 ns in both modes.
-- **Flat timing.** Only the functional mode at SS ran in R1 (above).
+- **Flat timing.** Hold at FF through the engine boundaries: the engines'
+  return words into the return links miss by up to 61.2 ps on 65 endpoints,
+  30.6 ps worse than the top's sign-off reads them through the engine's FF
+  view; the cause of the difference was not found (R1).
 - **Bench and CI time.** The top bench's runs take 62 s in all against
   the tool's 40 s (R1), and CI took about 25 to 37 minutes (M8, M10).
-- **Release run time.** R1 reached the top's sign-off after 4 h 29 min, and
-  that sign-off needs about three hours at R1's DRC rate, against the
-  aim of about five hours in all; both detailed routes ran side by side for
-  2 h 34 min.
+- **Release run time.** R1 reached the top's final files after 4 h 11 min;
+  the top's sign-off then took 1 h 46 min alone on the machine and flat
+  timing 20 min, so a run without stops needs about six and a half hours
+  against the aim of about five. Both detailed routes ran side by side for
+  2 h 34 min, the engine's with a tail of 60 iterations on its last shorts.
 
 ## Documents
 
