@@ -3,6 +3,10 @@ NUM_THREADS ?= 4
 PYTHON      ?= python3
 YOSYS       ?= yosys
 OPENROAD    ?= openroad
+# Trials, not yet part of the release: the stages read the SDC after the wire
+# parasitics (REFERENCE_ON_WIRES, run T8), and registers off the clock tree's
+# trunk nets (TRUNK_LEAVES, flow/backend.mk, run T7).
+export REFERENCE_ON_WIRES ?= 0
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 export FLOW_HOME ?= /opt/orfs/flow

@@ -25,11 +25,16 @@ backend: final gds views cell-report
 # CLOCK TREE
 # The tree is built with SS alone, and the macro branch and the repairs follow
 # in a session with both corners.
+# TRUNK_LEAVES=1 (a trial, not yet part of the release) moves the registers
+# that hang on trunk nets behind leaf buffers of their own (flow/backend.tcl).
+TRUNK_LEAVES ?= 0
+# PORT_LEAVES=1 (a trial too) moves late port-register leaves to earlier taps.
+PORT_LEAVES ?= 0
 tree: $(OUT)/5_1_tree.odb
 $(OUT)/.tree.sha: $(OUT)/4_2_place.odb $(BACKEND) $(call stage,cts) FORCE
 	$(stamp)
 $(OUT)/5_1_tree.odb: $(OUT)/.tree.sha
-	CTS_STEP=tree $(call openroad,$(call stage,cts),5_1_tree)
+	CTS_STEP=tree TRUNK_LEAVES=$(TRUNK_LEAVES) PORT_LEAVES=$(PORT_LEAVES) $(call openroad,$(call stage,cts),5_1_tree)
 
 cts: $(OUT)/5_2_cts.odb
 $(OUT)/5_2_cts.odb: $(OUT)/5_1_tree.odb $(BACKEND) $(call stage,cts)

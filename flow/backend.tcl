@@ -23,8 +23,22 @@ proc read_fast_corner {} {
 # does in both modes, which keeps the scan enable's 943 ps paths out of
 # repair. Shift paths keep their hold checks, since SI has an unconditional
 # hold arc besides those conditioned on SE.
-proc read_constraints_after_tree {} {
+#
+# REFERENCE_ON_WIRES=1 (a trial, not yet part of the release, run T8): the
+# SDC's port budgets count from the register nearest the mean arrival that
+# the session sees when it reads the SDC, and without it the session has no
+# wire parasitics then, so that the flow's stages time the ports from another
+# register than sign-off does. On R1's top after global route the register
+# chosen so lay 86 ps after the mean at SS (890.9 against 804.9 ps), and at FF
+# the flow timed the detector's inputs from 481 ps while sign-off, on the
+# routed extraction, took 434.7 ps. With the trial the wires come first: the
+# placement estimate, or the SS extraction that the caller names.
+proc read_constraints_after_tree {{spef ""}} {
   set ::clock_tree_built 1
+  if {$::env(REFERENCE_ON_WIRES)} {
+    set_wire_parasitics
+    if {$spef eq ""} { estimate_parasitics -placement } else { read_spef -corner ss $spef }
+  }
   read_sdc $::env(SDC_FILE)
   read_sdc $::env(SDC_DRIVER_FILE)
   read_sdc [file rootname $::env(SDC_FILE)]_func.sdc
@@ -38,9 +52,9 @@ proc set_wire_parasitics {} {
   set_wire_rc -clock -layer M5
 }
 
-proc read_backend_views {} {
+proc read_backend_views {{spef ""}} {
   read_slow_corner
-  read_constraints_after_tree
+  read_constraints_after_tree $spef
   read_fast_corner
   set_wire_parasitics
   set_dont_use [dont_use_cells]
@@ -261,6 +275,57 @@ proc bypass_buffer {inst} {
   odb::dbNet_destroy $output
 }
 
+# TRUNK REGISTERS
+# The global router gives the clock layers (M4 and up) only to clock nets that
+# drive no register, and the estimates give only those the M5 wire resistance
+# of set_wire_rc -clock: a net that drives a register is routed and estimated
+# as a signal, mostly on M2 and M3. Taking out the builder's delay buffers
+# leaves their registers on the trunk net above: on R1's top placement 9
+# registers sat on 4 trunk nets, among them net9651, whose 214 um of guides on
+# M2 and M3 fed the leaf of the detector's input registers, 176 ps after the
+# port registers' mean at FF at global route. The registers on such a net
+# move behind a leaf buffer of their own at their centroid, so that every
+# trunk net drives only tree cells.
+proc isolate_trunk_registers {clock_net} {
+  set nets [list $clock_net]
+  foreach inst [tree_cells $clock_net] {
+    set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+    if {[$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+  }
+  set count 0
+  set moved 0
+  foreach net [lsort -unique $nets] {
+    set registers {}
+    set tree 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[dummy_load $inst]} { continue }
+      if {[regexp {^(BUF|ICG)} [$master getName]] || [$master isBlock]} { incr tree } else { lappend registers $iterm }
+    }
+    if {!$tree || ![llength $registers]} { continue }
+    set xs [lmap iterm $registers {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $registers {lindex [$iterm getAvgXY] 2}]
+    set buffer [expr {[llength $registers] > 6 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+    insert_buffer -buffer_cell $buffer -load_pins [lmap iterm $registers {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}] \
+      -location [list [um [mean $xs]] [um [mean $ys]]] -buffer_name trunk_leaf_$count -net_name trunk_leaf_net_$count
+    incr count
+    incr moved [llength $registers]
+  }
+  puts "trunk registers: $moved moved behind $count leaf buffers"
+  return $count
+}
+
+# The wire repair that follows may leave registers on a trunk again.
+proc separate_trunks {clock_net} {
+  foreach round {0 1 2} {
+    if {![isolate_trunk_registers $clock_net]} { return }
+    repair_clock_nets
+  }
+  if {[isolate_trunk_registers $clock_net]} { error "registers remain on trunk nets after three rounds" }
+}
+
 # GATED BRANCHES
 # The builder puts the clock gates on a tree of their own beside the
 # registers' tree and balances the two by delay buffers that it sizes before
@@ -406,6 +471,36 @@ proc port_registers {clock_net inputs outputs} {
   return [dict values $found]
 }
 
+# PORT_LEAVES=1 (a trial, not yet part of the release, run T9): delay cells
+# only bring early leaves to the mean, and on T7 and T8 the latest leaf stayed
+# 52.6 ps after it at the tree. A leaf more than 15 ps late moves, with its
+# buffer, to the ungated tree's tap whose arrival is that much earlier, at the
+# cost of best_tap, once a round.
+proc advance_late_leaves {clock_net registers target} {
+  set taps [root_tree_taps $clock_net]
+  set leaves [dict create]
+  foreach register $registers { dict lappend leaves [$register getNet] $register }
+  set moved 0
+  dict for {leaf members} $leaves {
+    set arrival [mean [lmap member $members {pin_arrival $member}]]
+    if {$arrival <= $target + 15.0} { continue }
+    set driver ""
+    foreach iterm [$leaf getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { continue }
+    # Neither the leaf's own buffer nor a cell below it may become its tap.
+    set below [lmap inst [concat $driver [tree_cells $leaf]] {$inst findITerm Y}]
+    set candidates [lmap tap $taps {expr {$tap in $below ? [continue] : $tap}}]
+    set input [$driver findITerm A]
+    set now [pin_arrival $input]
+    lassign [$input getAvgXY] found x y
+    set tap [best_tap $candidates $x $y [expr {$now - ($arrival - $target)}]]
+    if {$tap eq "" || [pin_arrival $tap] >= $now - 5.0} { continue }
+    hang_branch $driver $tap
+    incr moved
+  }
+  return $moved
+}
+
 proc balance_port_registers {clock_net inputs outputs} {
   set registers [port_registers $clock_net $inputs $outputs]
   puts "port registers on the tree: [llength $registers]"
@@ -413,6 +508,12 @@ proc balance_port_registers {clock_net inputs outputs} {
   foreach round {0 1 2 3 4 5} {
     estimate_parasitics -placement
     set target [mean [lmap register $registers {pin_arrival $register}]]
+    set advanced 0
+    if {$::env(PORT_LEAVES)} {
+      set advanced [advance_late_leaves $clock_net $registers $target]
+      estimate_parasitics -placement
+      set target [mean [lmap register $registers {pin_arrival $register}]]
+    }
     set leaves [dict create]
     foreach register $registers { dict lappend leaves [$register getNet] $register }
     set changed 0
@@ -425,9 +526,9 @@ proc balance_port_registers {clock_net inputs outputs} {
       delay_clock_pins $members $count port_clock_delay delay_count
       incr changed
     }
-    puts [format "port register round %d: mean %.1f ps, worst leaf %.1f ps off, leaves delayed %d, delay buffers %d" \
-            $round $target $worst $changed $delay_count]
-    if {!$changed} { break }
+    puts [format "port register round %d: mean %.1f ps, worst leaf %.1f ps off, leaves advanced %d, leaves delayed %d, delay buffers %d" \
+            $round $target $worst $advanced $changed $delay_count]
+    if {!$changed && !$advanced} { break }
   }
   estimate_parasitics -placement
 }

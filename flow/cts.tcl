@@ -47,6 +47,8 @@ if {$step eq "tree"} {
   set_propagated_clock [all_clocks]
   remove_delay_buffers $clock_net
   repair_clock_nets
+  # A trial, not yet part of the release (run T7): registers off the trunk nets.
+  if {$::env(TRUNK_LEAVES)} { separate_trunks $clock_net }
   balance_gated_branches $clock_net
   restore_approved_cells
   legalize

@@ -22,8 +22,10 @@ if {$::env(ECO_STEP) eq "extract"} {
   exit
 }
 
-if {$level eq "ldpc_top"} { read_top_views } else { read_backend_views }
-read_spef -corner ss $out_dir/5_5_eco_in.spef
+# With REFERENCE_ON_WIRES the SS extraction is read before the SDC (flow/backend.tcl).
+set reference_spef [expr {$::env(REFERENCE_ON_WIRES) ? "$out_dir/5_5_eco_in.spef" : ""}]
+if {$level eq "ldpc_top"} { read_top_views $reference_spef } else { read_backend_views $reference_spef }
+if {$reference_spef eq ""} { read_spef -corner ss $out_dir/5_5_eco_in.spef }
 read_spef -corner ff $out_dir/5_5_eco_in.spef
 report_stage 5_eco_before
 

@@ -20,7 +20,9 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/6_final.spef
 
-read_backend_views
-read_spef -corner ss $out_dir/6_final.spef
+# With REFERENCE_ON_WIRES the SS extraction is read before the SDC (flow/backend.tcl).
+set reference_spef [expr {$::env(REFERENCE_ON_WIRES) ? "$out_dir/6_final.spef" : ""}]
+read_backend_views $reference_spef
+if {$reference_spef eq ""} { read_spef -corner ss $out_dir/6_final.spef }
 read_spef -corner ff $out_dir/6_final.spef
 report_stage 6_final

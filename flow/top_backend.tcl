@@ -59,14 +59,14 @@ proc engine_insertion_delay {view} {
 # CORNERS
 # SS carries setup and FF hold. The SDC is read while only the SS views are
 # loaded, as at the engine.
-proc read_top_views {} {
+proc read_top_views {{spef ""}} {
   global libs
   suppress_message STA 1212
   suppress_message STA 1111
   suppress_message STA 1140
   define_corners ss ff
   foreach lib [concat $libs(SS) [engine_view ss]] { read_liberty -corner ss $lib }
-  read_constraints_after_tree
+  read_constraints_after_tree $spef
   foreach lib [concat $libs(FF) [engine_view ff]] { read_liberty -corner ff $lib }
   set_wire_parasitics
   set_dont_use [dont_use_cells]

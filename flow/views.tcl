@@ -52,4 +52,13 @@ if {![llength $arrivals]} { error "no flop clock pins in the engine" }
 set file [open $abstract_dir/ldpc_engine_$view.insertion w]
 puts $file [format "%.1f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
 close $file
+# VIEW_NOMINAL=1 (a trial, run V2) writes the model with the SDC's derates at
+# 1.0. Flat timing read R1's return words 30.6 ps worse in hold than the top's
+# sign-off did through this view, whose clock-to-output arcs are slower than
+# the flat path; V2's arcs equal the derated ones, so the derates are not the
+# cause.
+if {[info exists ::env(VIEW_NOMINAL)] && $::env(VIEW_NOMINAL)} {
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+}
 write_timing_model -library_name ldpc_engine_$view -cell_name ldpc_engine $abstract_dir/ldpc_engine_$view.lib
