@@ -3,9 +3,11 @@ NUM_THREADS ?= 4
 PYTHON      ?= python3
 YOSYS       ?= yosys
 OPENROAD    ?= openroad
-# Trials, not yet part of the release: the stages read the SDC after the wire
-# parasitics (REFERENCE_ON_WIRES, run T8), and registers off the clock tree's
-# trunk nets (TRUNK_LEAVES, flow/backend.mk, run T7).
+# Trials, not yet part of the release, each off by default: the stages read the
+# SDC after the wire parasitics (REFERENCE_ON_WIRES, run T8); registers off the
+# clock tree's trunk nets and late port-register leaves moved to earlier taps
+# (TRUNK_LEAVES and PORT_LEAVES, flow/backend.mk, runs T7 and T9); the engine's
+# views written without derates (VIEW_NOMINAL, flow/views.tcl, run V2).
 export REFERENCE_ON_WIRES ?= 0
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 

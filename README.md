@@ -70,8 +70,10 @@ and the floorplan checks passed on the final netlists and databases.
 Commits after 419354c change records, documents and pending rows, and in
 the flow only: the release steps' marks that let a second `make release`
 pass over steps that ended well (the same make command lines); the ECO
-report's router line; and one `bypass_buffer` helper for two copies of the
-same nine lines.
+report's router line; one `bypass_buffer` helper for two copies of the same
+nine lines; and trials that are off by default (`TRUNK_LEAVES`,
+`REFERENCE_ON_WIRES`, `PORT_LEAVES`, `VIEW_NOMINAL`; runs T7 to T9 and V2),
+which leave the release flow as it was.
 
 ## Targets and results
 
@@ -122,6 +124,17 @@ figure and cause.
   track grid did not remove them. Detailed routing took 2 h 53 min on eight
   threads beside the top's route, 60 of its 65 iterations spent on the last
   2 to 11 violations.
+- **Top hold at the ports: two causes found, not yet in the flow.** The
+  stages after the tree read the SDC before any wire parasitics, so the port
+  budgets' reference register was chosen without wires: at R1's global route
+  it lay 86 ps after the mean at SS, and at FF the flow timed the detector's
+  inputs from 481 ps where sign-off took 434.7 ps. And the tree builder's
+  removed delay buffers leave registers on trunk nets, which the router then
+  routes as signals on M2 and M3: the detector's input registers' leaf hung
+  from a 214 um net of that kind. With both fixed (T8) hold met at global
+  route (+4.1 ps; R1 -13.7 ps, and -35.3 ps with the reference fix alone,
+  T8b), but setup missed by 45.1 ps on `out_ready` into the output skid, so
+  T8 was not routed (runs/index.rst, T7 to T9).
 - **Repairs that need buffers.** The release's ECO stage swaps threshold
   voltages and keeps every wire, so what needs a new cell stays: the engine's
   hold miss (a flop output wired straight into a scan input), its 13 slew
