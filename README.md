@@ -72,7 +72,7 @@ the flow only: the release steps' marks that let a second `make release`
 pass over steps that ended well (the same make command lines); the ECO
 report's router line; one `bypass_buffer` helper for two copies of the same
 nine lines; and trials that are off by default (`TRUNK_LEAVES`,
-`REFERENCE_ON_WIRES`, `PORT_LEAVES`, `VIEW_NOMINAL`; runs T7 to T9 and V2),
+`REFERENCE_ON_WIRES`, `PORT_LEAVES`, `VIEW_NOMINAL`; runs T7 to T9, V2 and E13),
 which leave the release flow as it was.
 
 ## Targets and results
