@@ -70,7 +70,7 @@ and the floorplan checks passed on the final netlists and databases.
 Commits after 419354c change records, documents and pending rows, and in
 the flow only: the release steps' marks that let a second `make release`
 pass over steps that ended well (the same make command lines); the ECO
-report's router line; one `bypass_buffer` helper for two copies of the same
+report's router line; one `bypass_buffer` procedure for two copies of the same
 nine lines; and trials that are off by default (`TRUNK_LEAVES`,
 `REFERENCE_ON_WIRES`, `PORT_LEAVES`, `VIEW_NOMINAL`; runs T7 to T9, V2 and E13),
 which leave the release flow as it was.
