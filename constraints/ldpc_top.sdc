@@ -23,6 +23,18 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+# The engine's timing views carry one arc from clk to each output, the late
+# one: write_timing_model keeps no early delay. Timed in the engine alone on
+# R1's routed engine, with an ideal clock at its pin and 1.44 fF on each
+# output, the early arrival with the engine's own derate is 0.839 to 0.906 of
+# the view's arc at SS, 0.845 to 0.899 at TT and 0.848 to 0.890 at FF, worst on
+# ret_data[45] at every corner. The top's clock slew at the pin adds about 3%
+# (ret_data[11] at FF: 0.852 alone, 291.4 ps of 330.0 ps, 0.883, in flat
+# timing of R1). With the global 0.95 the top read the return words' hold
+# 30.6 ps better than flat timing did; the engine's early arcs therefore take
+# 0.86 in place of it. Outside the views, as in flat timing, nothing matches.
+set engine_views [get_lib_cells -quiet */ldpc_engine]
+if {[llength $engine_views]} { set_timing_derate -early -cell_delay 0.86 $engine_views }
 
 # LOADS
 set_load 5 [all_outputs]

@@ -30,11 +30,13 @@ backend: final gds views cell-report
 TRUNK_LEAVES ?= 0
 # PORT_LEAVES=1 (a trial too) moves late port-register leaves to earlier taps.
 PORT_LEAVES ?= 0
+# GATE_CLUSTERS=1 (a trial too) clusters the clock gates near their leaves.
+GATE_CLUSTERS ?= 0
 tree: $(OUT)/5_1_tree.odb
 $(OUT)/.tree.sha: $(OUT)/4_2_place.odb $(BACKEND) $(call stage,cts) FORCE
 	$(stamp)
 $(OUT)/5_1_tree.odb: $(OUT)/.tree.sha
-	CTS_STEP=tree TRUNK_LEAVES=$(TRUNK_LEAVES) PORT_LEAVES=$(PORT_LEAVES) $(call openroad,$(call stage,cts),5_1_tree)
+	CTS_STEP=tree TRUNK_LEAVES=$(TRUNK_LEAVES) PORT_LEAVES=$(PORT_LEAVES) GATE_CLUSTERS=$(GATE_CLUSTERS) $(call openroad,$(call stage,cts),5_1_tree)
 
 cts: $(OUT)/5_2_cts.odb
 $(OUT)/5_2_cts.odb: $(OUT)/5_1_tree.odb $(BACKEND) $(call stage,cts)

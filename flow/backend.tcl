@@ -78,6 +78,35 @@ proc bar_all_but_clock_cells {} {
   unset_dont_use [clock_cells]
 }
 
+# THE TREE BUILDER
+# Clusters of at most 12 registers within 25 um: with the builder's defaults E9
+# had leaf slews of 93 ps at TT against the 60 ps limit.
+#
+# GATE_CLUSTERS=1 (a trial, not yet part of the release, runs T10 and E14):
+# the builder puts the clock gates on a tree of their own as macro sinks, in
+# clusters of up to 4 whose diameter it takes from the die (420.8 um on R1's
+# top, 168.0 um at the engine; CTS-0029 in the tree log). A gate then hangs
+# from a leaf far away: on R1's top the return link's stage gate beside
+# engine 0, at 221, 289 um, hung from a leaf at 437, 332 um, whose 260 um of
+# wire and two repair buffers put its 65 registers 167 ps after the gated
+# median at SS (5_tree_groups.txt), which became the return words' hold miss
+# at FF (-61.2 ps in flat timing). With the setting, gates cluster in fours
+# within 25 um as registers do. A gated net of fewer than 200 registers gets
+# no clusters, only the H-tree's leaves, which stop at 15 sinks unless a
+# fanout limit is set: on R1's top such leaves spread over 38 by 33 um and
+# reached 82 ps at TT. The setting gives the builder a fanout limit of 8.
+proc build_clock_tree {} {
+  set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+  set options [list -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 25]
+  if {$::env(GATE_CLUSTERS)} {
+    lappend options -macro_clustering_size 4 -macro_clustering_max_diameter 25
+    set_max_fanout 8 [current_design]
+  }
+  bar_all_but_clock_cells
+  clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers {*}$options
+  set_propagated_clock [all_clocks]
+}
+
 proc restore_approved_cells {} {
   unset_dont_use [get_lib_cells */*]
   set_dont_use [dont_use_cells]

@@ -35,16 +35,11 @@ if {$step eq "tree"} {
   }
   puts "macro clock pins taken off the tree: $taken"
 
-  # Clusters of at most 12 sinks within 25 um: with the builder's defaults E9
-  # had leaf slews of 93 ps at TT against the 60 ps limit, and on this
+  # Clusters of at most 12 sinks within 25 um (build_clock_tree): on this
   # placement the worst SS slew at a register's clock pin falls from 99 to
   # 41 ps. The builder's own latency balancing is then replaced by one on
   # measured arrivals (balance_gated_branches).
-  set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-  bar_all_but_clock_cells
-  clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers \
-    -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 25
-  set_propagated_clock [all_clocks]
+  build_clock_tree
   remove_delay_buffers $clock_net
   repair_clock_nets
   # A trial, not yet part of the release (run T7): registers off the trunk nets.

@@ -37,11 +37,7 @@ if {$step eq "tree"} {
   }
 
   # Leaf clusters as at the engine, for the clock slew limit.
-  set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-  bar_all_but_clock_cells
-  clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers \
-    -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 25
-  set_propagated_clock [all_clocks]
+  build_clock_tree
   remove_delay_buffers $clock_net
   repair_clock_nets
   # A trial, not yet part of the release (run T7): registers off the trunk nets.
