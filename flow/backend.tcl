@@ -628,6 +628,39 @@ proc check_setup_gate {gate} {
   }
 }
 
+# SRAM PIN EDGES
+# PIN_EDGE_BLOCKAGE=1 (a trial, not yet part of the release, run E15). The
+# memories' pins are 24 nm squares on M4 at one edge, under an M4 obstruction
+# that covers the whole macro, and an M5 track runs 12 nm inside that edge
+# (x = 16.428 um on g_msg[1], whose edge is at 16.416 um). The router uses that
+# track beside the pins and drops VIA45s on it, whose M4 enclosure reaches
+# 36 nm into the obstruction: both shorts that R1's engine kept after 64
+# iterations are such vias (g_msg[1].u_ram/macro_data[67] at 16.428, 131.868
+# um, and g_post[3].u_ram/net13303 at 121.692, 145.404 um). An M5 blockage one
+# track pitch wide along the pin edge takes that track away, so that the pins
+# are reached on M4 from outside the macro.
+proc block_macro_pin_edges {} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer M5]
+  set width [dbu 0.048]
+  set count 0
+  foreach inst [find_insts fake*] {
+    set box [$inst getBBox]
+    set xs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} { continue }
+      lappend xs [lindex [$iterm getAvgXY] 1]
+    }
+    if {[mean $xs] < ([$box xMin] + [$box xMax]) / 2.0} {
+      odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [expr {[$box xMin] + $width}] [$box yMax]
+    } else {
+      odb::dbObstruction_create $block $layer [expr {[$box xMax] - $width}] [$box yMin] [$box xMax] [$box yMax]
+    }
+    incr count
+  }
+  puts "M5 blockages along the pin edges of $count memories"
+}
+
 # FILL AND FINAL FILES
 # Plain fillers close every row after routing. Each threshold voltage has its
 # own implant, so the fillers come in all three. The files are written ahead

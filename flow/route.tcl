@@ -16,6 +16,7 @@ if {$step eq "global"} {
   # The M6 obstruction over the top's bus band stays in the database, and the
   # router reads it as a blockage in both steps.
   set_routing_layers -signal M2-$engine_top_layer -clock M4-$engine_top_layer
+  if {[info exists ::env(PIN_EDGE_BLOCKAGE)] && $::env(PIN_EDGE_BLOCKAGE)} { block_macro_pin_edges }
   # The last overflow sat in the pockets between the upper and lower SRAM rows,
   # where only horizontal layers and M5 leave. A 15% reserve, not 25%, lets
   # them out and still leaves the detailed router room.
