@@ -552,10 +552,16 @@ What the figures rest on
   extraction rules.
 - The top's timing model and these notes time the engine only through its
   model. Paths inside the engines are covered by the engine's sign-off and by
-  flat timing (R1). Flat timing reads the engines' return words 30.6 ps worse
-  in hold at FF than the top's sign-off does through the engine's FF view
-  (-61.2 against -30.6 ps), and the cause of that difference was not found,
-  so the view's hold figures at the engine's outputs are not conservative.
+  flat timing (R1). Flat timing read the engines' return words 30.6 ps worse
+  in hold at FF than the top's sign-off did through the engine's FF view
+  (-61.2 against -30.6 ps, R1). The cause is the view: ``write_timing_model``
+  writes one arc from the clock to each output, the late one, and the early
+  arrival is 0.84 to 0.91 of it at every corner (T10). The top's
+  SDC therefore gives the engine views' early cell delays 0.86 in place of
+  the global 0.95 from commit fb0d4ab on; R1 and the package were made
+  before it. The package's timing models of both levels are written the same
+  way, so an integrator who times hold through them needs an early derate of
+  the same kind on them.
 - The read-back uses the kit's Liberty files as shipped. Sign-off reads a
   copy of the sequential libraries whose clock-gate arcs carry no condition,
   so it also times the registers behind the gates in the shift mode.

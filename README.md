@@ -71,9 +71,13 @@ Commits after 419354c change records, documents and pending rows, and in
 the flow only: the release steps' marks that let a second `make release`
 pass over steps that ended well (the same make command lines); the ECO
 report's router line; one `bypass_buffer` procedure for two copies of the same
-nine lines; and trials that are off by default (`TRUNK_LEAVES`,
-`REFERENCE_ON_WIRES`, `PORT_LEAVES`, `VIEW_NOMINAL`; runs T7 to T9, V2 and E13),
-which leave the release flow as it was.
+nine lines; trials that are off by default (`TRUNK_LEAVES`,
+`REFERENCE_ON_WIRES`, `PORT_LEAVES`, `VIEW_NOMINAL`, `GATE_CLUSTERS`,
+`PIN_EDGE_BLOCKAGE`; runs T7 to T10, V2, E13 to E15), which leave the
+release flow as it was; and one constraint, from commit fb0d4ab: the top's
+SDC gives the engine views' early cell delays 0.86, since the views carry
+only the late clock-to-output arc (T10). R1 was built and signed off
+before that line.
 
 ## Targets and results
 
@@ -120,21 +124,28 @@ figure and cause.
 
 - **Engine routing.** The router leaves 2 M4 shorts between a net and an
   SRAM's own obstruction at its pin edge, at `g_msg[1]` and `g_post[3]` (R1;
-  E10 and E11 left 3 at `g_post[3]`). Moving the mirrored macros onto the M5
-  track grid did not remove them. Detailed routing took 2 h 53 min on eight
+  E10 and E11 left 3 at `g_post[3]`). Each is a VIA45 on the M5 track that
+  runs 12 nm inside the memory's edge, whose M4 enclosure enters the
+  memory's obstruction. Moving the mirrored macros onto the M5 track grid
+  did not remove them. An M5 blockage along the pin edges removed those
+  vias, but the router then ran M4 wires into the mirrored memories'
+  obstruction, and E15 ended with 4 shorts. Detailed routing took 2 h 53 min on eight
   threads beside the top's route, 60 of its 65 iterations spent on the last
   2 to 11 violations.
-- **Top hold at the ports: two causes found, not yet in the flow.** The
-  stages after the tree read the SDC before any wire parasitics, so the port
-  budgets' reference register was chosen without wires: at R1's global route
-  it lay 86 ps after the mean at SS, and at FF the flow timed the detector's
-  inputs from 481 ps where sign-off took 434.7 ps. And the tree builder's
-  removed delay buffers leave registers on trunk nets, which the router then
-  routes as signals on M2 and M3: the detector's input registers' leaf hung
-  from a 214 um net of that kind. With both fixed (T8) hold met at global
-  route (+4.1 ps; R1 -13.7 ps, and -35.3 ps with the reference fix alone,
-  T8b), but setup missed by 45.1 ps on `out_ready` into the output skid, so
-  T8 was not routed (runs/index.rst, T7 to T9).
+- **Top hold and clock tree: four causes found, not yet in the release
+  flow.** The stages after the tree chose the port budgets' reference
+  register without wires (T8); registers left on trunk nets made those nets
+  signals on M2 and M3 (T7); the tree builder puts the clock gates on a tree
+  of their own and clusters them within 420.8 um, which hung the return
+  link's stage gate 260 um from its leaf, 167 ps late (T10); and the engine
+  views carry the late clock-to-output arc only, so the top read the
+  return words' hold about 10% optimistic (T10). T10, a trial with all four
+  fixes on R1's placement, routed with 0 violations and gives setup +13.8 ps,
+  hold at FF -18.0 ps on 42 endpoints (R1 -38.7 ps on 90), all at engine 0's
+  return link, the port-register skew met (R1 120.8 ps), clock-pin slew
+  119.8 ps on 27 pins (R1 166.6 ps on 40) and, in flat timing, hold through
+  the engine boundaries -9.6 ps (R1 -61.2 ps). T10 was signed off without
+  bench, coverage, mutants and DRC, on R1's engine (runs/index.rst, T10).
 - **Repairs that need buffers.** The release's ECO stage swaps threshold
   voltages and keeps every wire, so what needs a new cell stays: the engine's
   hold miss (a flop output wired straight into a scan input), its 13 slew
@@ -150,9 +161,10 @@ figure and cause.
   max_delay_ns of 0.943 ns (stated for the crossings) does not allow; the
   crossings keep 0.943 ns in both modes.
 - **Flat timing.** Hold at FF through the engine boundaries: the engines'
-  return words into the return links miss by up to 61.2 ps on 65 endpoints,
-  30.6 ps worse than the top's sign-off reads them through the engine's FF
-  view; the cause of the difference was not found (R1).
+  return words into the return links miss by up to 61.2 ps on 65 endpoints
+  (R1), 30.6 ps worse than the top's sign-off read them through the
+  engine's FF view, because the view carries the late arc only (T10, which
+  gives -9.6 ps on 35 endpoints).
 - **Bench and CI time.** The top bench's runs take 62 s in all against
   the tool's 40 s (R1), and CI took about 25 to 37 minutes (M8, M10).
 - **Release run time.** R1 reached the top's final files after 4 h 11 min;
