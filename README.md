@@ -142,7 +142,7 @@ figure and cause.
   return words' hold about 10% optimistic (T10). T10, a trial with all four
   fixes on R1's placement, routed with 0 violations and gives setup +13.8 ps,
   hold at FF -18.0 ps on 42 endpoints (R1 -38.7 ps on 90), all at engine 0's
-  return link, the port-register skew met (R1 120.8 ps), clock-pin slew
+  return link, the port-register skew met at 38.7 ps (R1 120.8 ps), clock-pin slew
   119.8 ps on 27 pins (R1 166.6 ps on 40) and, in flat timing, hold through
   the engine boundaries -9.6 ps (R1 -61.2 ps). T10 was signed off without
   bench, coverage, mutants and DRC, on R1's engine (runs/index.rst, T10).
