@@ -90,40 +90,38 @@ Trials stay off by default: `PORT_LEAVES`, `VIEW_NOMINAL`, the top's clock
 leaf split (`LEAF_SPAN_UM` at the top) and the ECO stage's reroute
 (`ECO_REROUTE`). R1 was built and signed off before all of these.
 
-**The latest release run is R3** (runs/index.rst, R3): `make signoff` on a
-clean clone of commit 8cb1630, with every setting above except the memories'
-pin-edge blockage, which came after it (E19, on by default from commit
-a0529ab). Its make stopped on the engine's FAIL; the release now records a
-FAIL and goes on, and the remaining steps ran in the same build at commit
-43adba2, which changes no stage that builds a database. Its verdicts:
+**The latest release run is R5** (runs/index.rst, R5): `make signoff` on a
+clean clone of commit 50f3f2e with an empty build folder, every step in one
+make, 3 h 36 min on this machine. Its verdicts:
 
-    SIGNOFF FAIL ldpc_engine (not signed off): 24 passed; failed: routing, lvs; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF FAIL ldpc_top (not signed off): 22 passed; failed: levels; open: ir, slack, clocks, electrical, sdc; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SIGNOFF OPEN ldpc_engine (not signed off): 26 passed; open: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL ldpc_top (not signed off): 22 passed; failed: clocks; open: ir, slack, electrical, sdc, levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-The engine fails routing and LVS on its 7 pin-edge markers, one of which
-shorts VDD to a read-data net, and misses hold by 1.45 ps; its clock-pin
-slew (30.5 ps at TT) and slew now meet their limits. The top's `levels`
-fails on the engine's verdict; DRC, LVS, routing (0 violations) and mutants
-pass; hold, slew, clock-pin slew, port-register skew, IR drop and the
-shift-mode reset bound are open under their rows. The table below gives
-R3's figures where R3 measured them, and R4's for the engine: R4, a clean
-release run of commit a0529ab with the pin-edge blockage, had signed off
-its engine when this was written (runs/index.rst, R4).
+The engine passes every check but electrical, open under its row on one
+slew pin (0.323 ns against 0.32 ns). The top's only failure is the pending
+row of the port registers, which had nothing left under it: the port
+registers now lie within 45.4 ps against 47.15 ps. That row is removed, so
+every item that fails at either level is now on the pending list with
+R5's figure: at the top hold at FF (-10.0 ps on 6 endpoints), two slew
+pins, clock-pin slew on 14 pins, IR drop as sign-off models it, the
+shift-mode reset bound, and levels, which is open while the engine is.
+R3 (commit 8cb1630, resumed at 43adba2) and R4 (commit a0529ab, engine
+only) came before it.
 
 ## Targets and results
 
-The figures of R3 come from commit 8cb1630 (sign-off at 43adba2), those of
+The figures of R5 come from commit 50f3f2e, those of R3 from commit 8cb1630 (sign-off at 43adba2), those of
 R1 from commit 419354c; older runs were made on the committed scripts of
 their day (runs/index.rst).
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
-| core clock, engine | 943 ps at SS, 28 ps uncertainty, 5% OCV | setup WNS +5.0 ps, TNS 0, after the ECO stage (routed -23.7 ps) | R4 |
-| core clock, top | 943 ps at SS | setup WNS +7.6 ps at SS, every corner met in both modes (routed -17.1 ps) | R3 |
-| across the hierarchy | 943 ps at SS, no hold violation at FF, in both modes | flat, functional mode: setup +5.0 ps inside the engines and +30.4 ps through the engine boundaries, -66.6 ps on 13 endpoints from input ports, where the flat run counts the port budgets from a register inside an engine; hold at FF -1.5 ps inside the engines (one endpoint in each of the 8 copies), +20.1 ps through the boundaries (R1: -61.2 ps), -9.1 ps at the top's own endpoints (33 in all); shift mode met (setup +741.0 ps, hold +3.4 ps) | R3 |
-| hold at FF, engine | no violation | met at every corner (+1.2 ps at SS, +5.1 ps at TT); R3 missed by 1.45 ps at FF | R4 |
-| hold at FF, top | no violation | -7.0 ps at FF on 6 endpoints (29.0 ps in all), -2.1 ps at TT on 1, SS met; the worst a dispatch stage's table register into the register file's scan input (R1: -38.7 ps on 90) | R3 |
-| clock trees | clock-pin slew 60 ps at TT, port registers within 47.2 ps | engine 28.6 ps at TT, met (R4); top 67.7 ps on 14 of 4,375 pins, port registers within 47.4 ps at SS (1 of 89 over) | R3 |
+| core clock, engine | 943 ps at SS, 28 ps uncertainty, 5% OCV | setup WNS +5.0 ps, TNS 0, after the ECO stage (routed -23.7 ps) | R5 (as R4) |
+| core clock, top | 943 ps at SS | setup WNS +0.9 ps at SS, every corner met in both modes (routed -25.1 ps); R3 +7.6 ps | R5 |
+| across the hierarchy | 943 ps at SS, no hold violation at FF, in both modes | flat, functional mode: setup +5.0 ps inside the engines and +17.3 ps through the engine boundaries, -56.4 ps on 8 endpoints from input ports (`out_ready`, `rst_n`), where the flat run counts the port budgets from a register inside an engine; hold at FF +3.7 ps inside the engines (R3: -1.5 ps), +21.6 ps through the boundaries (R1: -61.2 ps), -10.0 ps at the top's own endpoints (8 in all); shift mode met (setup +738.0 ps, hold +4.5 ps) | R5 |
+| hold at FF, engine | no violation | met at every corner (+1.2 ps at SS, +5.1 ps at TT, +3.3 ps at FF); R3 missed by 1.45 ps at FF | R5 (as R4) |
+| hold at FF, top | no violation | -10.0 ps at FF on 6 endpoints (32.3 ps in all), -1.2 ps at TT on 1, SS met; the worst a scan path between the return links of engines 6 and 7 (R3: -7.0 ps on 6; R1: -38.7 ps on 90) | R5 |
+| clock trees | clock-pin slew 60 ps at TT, port registers within 47.2 ps | engine 28.6 ps at TT, port registers within 26.3 ps, met; top 72.9 ps on 14 of 4,375 pins (R3: 67.7 ps on 14), port registers within 45.4 ps at SS, met (R3: 47.4 ps) | R5 |
 | clock balance, top | engines' registers balanced with the top's | engines' clock pins within -8.1 to +11.1 ps of the balance point at SS; their flops 100.9 ps after it, as the plan's section Timing budgets keeps | R1 |
 | port budgets and clocks | LLR in 425 ps, buffer manager 470 ps, register port 1.6 ns at 250 MHz, shift 100 MHz | written in the SDC; the sign-off checks of constraints pass at the engine | R1 |
 | sustained throughput | one codeword per 4,800 cycles | 4,800 cycles, 0 codewords lost | R1 |
@@ -132,37 +130,43 @@ their day (runs/index.rst).
 | mutants | 85% of 30, 70% of 20 in control | pass at both levels | R1, M9 |
 | coverage | 90% of lines and branches | passes at both levels | R1 |
 | unapproved cells | 0 at each level | 0 unapproved and 0 clock drivers outside the clock list at both levels, final databases | R1 |
-| SLVT share | at most 32% of instances per level | engine 12.71% (5,100 of 40,112), top 3.86% (765 of 19,810) | R3 |
-| engine utilization | 53% | 54.7% ((cells + taps + macros) / core) at the fixed outline | R3 |
+| SLVT share | at most 32% of instances per level | engine 12.70% (5,087 of 40,049), top 4.12% (820 of 19,923) | R5 |
+| engine utilization | 53% | 54.7% ((cells + taps + macros) / core) at the fixed outline | R5 |
 | plain channels | at most 12 um | 10.37 um between engine columns, 34.56 um central channel | T2 |
 | free M6 tracks in the engine band | one third | 33.9% (1,054 of 3,105), final database | R1 |
-| engine cells | about 22,000 | 32,016 synthesized with the select copies (44,000 locked bound), 40,112 routed with buffers | R3 |
-| top cells | about 12,000 | 13,578 synthesized, 19,810 routed | R3 |
-| static IR drop | 2.5% per rail (1.5% top, 1.0% engine) | engine 0.92% at 114.0 mW; top 2.03% VDD, 2.02% VSS, worst over `g_engine[6]` and `g_engine[3]`, with each engine's current drawn at the middle of its straps (0.44% and 0.46% spread along them on R1, IR1) | R3 |
-| sign-off, engine | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass, routing, LVS, DRC, clocks and slack's figures among them; electrical fails on one pin at 0.323 ns, and routing and slack on their pending rows of R3, now removed | R4 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass, DRC, LVS, routing and mutants among them; levels fails on the engine's verdict; slack (hold), electrical, clocks, sdc and ir open | R3 |
-| scan chains | every flop on a chain, chains by clock | engine 2 chains of 2,233; top 10 chains over its 4,363 flops, chains 0 to 7 through both chains of one engine (4,942 each); all shifted clean on the final netlists | R3 |
-| no unknown control output after reset | four-state simulation | out_valid, out_last, reg_ack known, final top netlist | R3 |
-| routing, DRC, LVS | clean | engine: 0 router violations, DRC and LVS pass (R4; R3 had 7 markers at SRAM pin edges); top: routing with 0 violations, DRC and LVS on the merged GDS pass (R3) | R4, R3 |
+| engine cells | about 22,000 | 32,016 synthesized with the select copies (44,000 locked bound), 40,049 routed with buffers | R5 |
+| top cells | about 12,000 | 13,578 synthesized, 19,923 routed | R5 |
+| static IR drop | 2.5% per rail (1.5% top, 1.0% engine) | engine 0.92% at 114.0 mW; top 2.03% VDD, 2.02% VSS, worst over `g_engine[6]` and `g_engine[3]`, with each engine's current drawn at the middle of its straps (0.45% and 0.46% spread along them, `make ir-spread` on R5) | R5 |
+| sign-off, engine | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, routing, LVS, DRC, clocks and slack among them; electrical open on one pin at 0.323 ns | R5 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL only on the port-skew pending row, which had nothing under it and is now removed; 22 checks pass, DRC, LVS, routing and mutants among them; slack (hold), electrical, clocks (slew), sdc, ir and levels open | R5 |
+| scan chains | every flop on a chain, chains by clock | engine 2 chains of 2,233; top 10 chains over its 4,363 flops, chains 0 to 7 through both chains of one engine; all shifted clean on the final netlists | R5 |
+| no unknown control output after reset | four-state simulation | out_valid, out_last, reg_ack known, final top netlist | R5 |
+| routing, DRC, LVS | clean | engine and top: 0 router violations, DRC and LVS pass (the top on the merged GDS) | R5 |
 
 The runs are listed in [runs/index.rst](runs/index.rst), with the release
-runs' own records under R1 and R3. runs/signoff.csv holds the figures that
-sign-off recorded from R3 at both levels (written by `signoff run --record`).
+runs' own records under R1, R3 and R5. runs/signoff.csv holds the figures that
+sign-off recorded from R5 at both levels (written by `signoff run --record`).
 
 ## Open
 
 Closure is not finished, and every miss stays in signoff/pending with its
 figure and cause.
 
-- **Engine slew.** R4's engine, signed off, meets routing (0 violations),
-  LVS, DRC, setup (+5.0 ps) and hold at every corner, and misses only the
-  slew limit on one pin: `g_post[0].u_ram/_198_/A` at 0.323 ns at SS
-  against 0.32 ns, driven from a scan flop's QN; the ECO stage has no faster
-  twin for a register, so a larger driver or a buffer needs a reroute. R3's
-  7 router markers at the memories' pin edges came from nets that ran on M5
-  just inside a memory's edge and jogged on M4 through its obstruction; the
-  M5 blockage 1 um wide along the pin edges (commit a0529ab) removed them,
-  and the engine's detailed route took 55 minutes (E19, R4).
+- **Engine slew.** R5's engine (as R4's), signed off, meets routing (0
+  violations), LVS, DRC, setup (+5.0 ps) and hold at every corner, and
+  misses only the slew limit on one pin: `g_post[0].u_ram/_198_/A` at
+  0.323 ns at SS against 0.32 ns, driven from a scan flop's QN over a 74 um
+  net that the detailed router took round a jog, at 1.72 times its slew on
+  a fresh global route of the same database. The ECO stage's swaps keep
+  every outline, and no register has a faster twin, so a buffer needs a
+  reroute: a reroute of the changed nets alone cost 15 minutes an
+  iteration, was left with 505 violations after two and stopped twice on a
+  kept net's pin without an access point (E20); a full reroute after the
+  buffers is the trial E21 (runs/index.rst). R3's 7 router markers at the
+  memories' pin edges came from nets that ran on M5 just inside a memory's
+  edge and jogged on M4 through its obstruction; the M5 blockage 1 um wide
+  along the pin edges (commit a0529ab) removed them, and the engine's
+  detailed route took 55 to 60 minutes (E19, R4, R5).
 - **Top hold and clock tree.** Seven causes have been found since R1, and
   the flow carries a fix for each; R3 is the first release run with all of
   them. The stages after the tree chose the port budgets' reference
@@ -198,7 +202,14 @@ figure and cause.
   endpoints; leaving the port registers' leaves as built (T13, global
   route only) still leaves the latest port leaf 52.7 ps after their mean,
   since the split copies load the nets above it. The top therefore keeps
-  its leaves as built.
+  its leaves as built. R5's top, on R4's engine, meets the port-register
+  bar (45.4 ps) and setup (+0.9 ps), and misses hold at FF by 10.0 ps on 6
+  endpoints (32.3 ps in all), the worst a scan path from engine 6's return
+  link into engine 7's, and clock-pin slew on 14 pins (72.9 ps at TT). Its
+  global route ends at +0.7 ps of hold after three repair rounds, each of
+  which routes the whole top again and moves hold by 4 to 6 ps either way;
+  a 15 ps margin there ended no better (-0.6 ps) for 695 more hold buffers
+  and 16 ps of setup (T14).
 - **Repairs that need buffers after routing.** The release's ECO stage
   swaps threshold voltages and keeps every wire. A reroute after adding
   buffers (`ECO_REROUTE=1`) repaired T10's hold on its estimate, but the
@@ -220,29 +231,32 @@ figure and cause.
   straps: on R1's final top it gives 0.44% on VDD and 0.46% on VSS, and
   2.03% and 2.01% with the engine drawn as sign-off draws it (IR1). It
   fails above 1.5% and is the release's last step; sign-off's ir check
-  still judges the top. Tried again on R3's top, sign-off's check draws the
-  current as before (2.03% on VDD, 2.02% on VSS).
+  still judges the top. Tried again on R3's top with signoff 1.6d, and
+  signed off on R5's, sign-off's check draws the current as before (2.03%
+  on VDD, 2.02% on VSS); `make ir-spread` on R5 gives 0.45% and 0.46%.
 - **Shift-mode reset bound.** The resets' assertion path is bounded by one
   core period of each mode, 10 ns in the shift mode, which the locked
   max_delay_ns of 0.943 ns (stated for the crossings) does not allow; the
   crossings keep 0.943 ns in both modes.
-- **Flat timing.** On R3 the engines' return words meet hold through the
-  engine boundaries by 20.1 ps (R1: -61.2 ps on 65 endpoints, since the
-  engine's view carried the late arc only, T10). Flat hold misses remain at
-  the top's own endpoints (-9.1 ps, `out_data[60]`) and at the engine's one
-  endpoint in each copy (-1.5 ps), and flat setup misses by 66.6 ps on 13
-  paths from input ports, whose budgets the flat run counts from a register
-  inside an engine.
-- **Bench and CI time.** The top bench's runs take 62 s in all against
-  the tool's 40 s (R1), and CI took about 25 to 37 minutes (M8, M10), and
-  25 min 22 s at its latest run, against an aim of 20.
-- **Release run time.** On this machine R3 reached the top's final files
-  2 h 24 min after its start and, counting its steps after the stop, would
-  take about 4 h 10 min whole, against the aim of about five; the engine's
-  detailed route took 1 h 51 min to the router's limit, and with the
-  pin-edge blockage 55 minutes (E19). On the earlier machine R1 needed about
-  six and a half hours. `make release` resumes after the steps that ended
-  well, and now records a sign-off FAIL and goes on.
+- **Flat timing.** On R5 the engines' return words meet hold through the
+  engine boundaries by 21.6 ps (R1: -61.2 ps on 65 endpoints, since the
+  engine's view carried the late arc only, T10), and hold inside the
+  engines is met by 3.7 ps (R3: -1.5 ps). Flat hold misses remain at the
+  top's own endpoints (-10.0 ps, the scan path that sign-off names), and
+  flat setup misses by 56.4 ps on 8 paths from input ports (`out_ready`,
+  `rst_n`), whose budgets the flat run counts from a register inside an
+  engine.
+- **Bench and CI time.** The top bench's seven runs took 36.8 s together
+  on R5's clone, against the 40 s that sign-off asks (R3's sign-off, beside
+  another build, 56.8 s; R1 62 s); the last CI run on a clean clone took
+  17 min 29 s, against an aim of 20. Neither was changed to get there:
+  both figures come from this machine, which is faster than the one of R1.
+- **Release run time.** R5 took 3 h 36 min from a clean clone on this
+  machine, with trials beside it, against the aim of about five hours; the
+  engine's detailed route took 1 h 0 min and the top's 1 h 19 min, side by
+  side, and the top's sign-off 59 minutes. On the earlier machine R1
+  needed about six and a half hours. `make release` resumes after the steps
+  that ended well, and records a sign-off FAIL and goes on.
 - **The top's scan outputs at global route.** `scan_out[0]`'s driver beside
   engine 0 drives a long wire to the die's bottom edge, which the global
   route reads 15 to 60 ps short of its budget and routing meets; the top's
