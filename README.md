@@ -8,91 +8,41 @@ check and a status word. It targets ASAP7 at 943 ps (SS, 0.63 V, 100 C) with
 the product's approved cell list. Each engine holds 16 row units and 16 SRAM
 macros, and the block holds 128 macros.
 
-![routed top level with the eight routed engines merged, release 1.0 (run R1)](doc/pictures/ldpc_top_layout.png)
+![routed top level with the eight routed engines merged, release 1.1 (run R5)](doc/pictures/ldpc_top_layout.png)
 
-The design is **not signed off**. Release 1.0 is declared (section Release)
-from the release run R1, which routed both levels, ran `signoff` at both and
-built the hand-off package: both verdicts are SIGNOFF FAIL, and every miss
-that closure has not removed is listed in [signoff/pending](signoff/pending)
-with its figure and cause. The RTL is frozen at commit ab87280 (the plan's
-section RTL freeze), with one change since that run E10 called for: each row
-unit registers its own copy of the message-bank select.
+The design is **not signed off**. Release 1.1 is declared (section Release)
+from the release run R5, which routed both levels, ran `signoff` at both and
+built the hand-off package. The engine's verdict is SIGNOFF OPEN, and the
+top's SIGNOFF FAIL only on a pending row that had nothing left under it and
+is now removed, so every miss that closure has not removed is listed in
+[signoff/pending](signoff/pending) with its figure and cause. The RTL is
+frozen at commit ab87280 (the plan's section RTL freeze), with one change
+since that run E10 called for: each row unit registers its own copy of the
+message-bank select.
 
-What is closed, from R1's sign-off at both levels: the bench, coverage,
-mutants, equivalence, gate-level simulation, crossings, power, constraints,
-setup at every corner at both levels, DRC at both levels, LVS at the top on
-the merged GDS, the engine's IR drop, the approved cell list and the SLVT
-share at both levels, and scan shift and four-state simulation on the final
-netlists. What is open: the engine's two router shorts at SRAM pin edges,
-hold at FF at both levels (and through the engine boundaries in flat timing),
-slew and clock-pin slew, the top's port-register skew and IR drop, and the
-shift-mode reset bound against the locked limit (section Open).
+What is closed, from R5's sign-off at both levels: the bench, coverage,
+mutants, equivalence, gate-level simulation, crossings, power,
+constraints, setup at every corner at both levels, hold at every corner at
+the engine, routing, DRC and LVS at both levels (the top on the merged
+GDS), clock-pin slew at the engine, the port-register skew at both levels,
+the engine's IR drop, the approved cell list and the SLVT share at both
+levels, and scan shift and four-state simulation on the final netlists.
+What is open: one slew pin at the engine, and at the top hold at FF (and
+at the top's own endpoints in flat timing), two slew pins, clock-pin slew,
+IR drop as sign-off models it, and the shift-mode reset bound against the
+locked limit (section Open).
 
 Every figure below names its run.
 
 ## Release
 
-**Release 1.0 is commit 419354c**, built by the release run R1
-(runs/index.rst, R1): `make signoff` on a clean clone with an empty build
-folder, started at 53a98d8 and continued at 419354c, which changes only the
-ECO stage's swaps so that they pass over the engine's dont_touch face
-buffers, after the first make stopped there. The stages before the ECO stage
-were not run again, and the steps after it ran with the release's own make
-command lines. The hand-off package (`make handoff`) was built from R1's
-final databases and read back in fresh sessions (`make handoff-check`). The
-block is not signed off, and `signoff run --release` was not run, since
-checks remain open at both levels.
-
-The engine's verdict, from R1:
-
-    SIGNOFF FAIL ldpc_engine (not signed off): 22 passed; failed: routing, lvs, slack; open: clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-
-The engine's `routing` and `lvs` fail on two things: the two router shorts
-between a net and an SRAM's own obstruction (`rules/Short/M4`, open under its
-row), and two pending rows for a short that the trace no longer finds (the
-shorts of E11), which sign-off asks to remove, and which are now removed;
-`slack` fails on one scan path that misses hold at FF by 1.3 ps.
-
-The top's verdict, on R1's final files (its first sign-off in R1 was stopped
-in DRC; the second ran whole, alone on the machine, in the next session, with
-the pending rows that state R1's figures):
-
-    SIGNOFF FAIL ldpc_top (not signed off): 22 passed; failed: levels; open: ir, slack, clocks, electrical, sdc; not applicable: lock, frozen, antenna, rebuilt, faults, record
-
-At the top, `levels` fails only because the engine's verdict is FAIL; DRC,
-LVS on the merged GDS, routing (0 violations) and mutants pass; hold at FF,
-slew, clock-pin slew, port-register skew, IR drop and the shift-mode reset
-bound are open under their rows. Flat timing ran in both modes at SS and FF
-on R1's final netlists and SPEF (its FF and shift sessions in the next
-session, after the top's sign-off), and scan shift, four-state simulation
-and the floorplan checks passed on the final netlists and databases.
-
-Commits after 419354c change records, documents and pending rows, and the
-flow, so that the next release run will not repeat R1 exactly:
-- the release steps' marks that let a second `make release` pass over steps
-  that ended well (the same make command lines), the ECO report's router
-  line, and one `bypass_buffer` procedure for two copies of the same lines;
-- one constraint, from commit fb0d4ab: the top's SDC gives the engine views'
-  early cell delays 0.86, since the views carry only the late
-  clock-to-output arc (T10);
-- from commit 5370838, settings that ran as trials are on by default: the
-  stages after the tree read the SDC after the wire parasitics
-  (`REFERENCE_ON_WIRES`, both levels), registers leave the trunk nets
-  (`TRUNK_LEAVES`) and, at the top only, the clock gates cluster near their
-  leaves (`GATE_CLUSTERS`); and slew repair after the tree lifts the test
-  ports' case analysis, which had kept the resizer off the scan-enable
-  trees (E16);
-- from commit b204a6a, the top's global-route estimate is scaled class by
-  class to its own routed extraction, and the top's clock wires are capped
-  at 100 um (T11g, T11b).
-
-Trials stay off by default: `PORT_LEAVES`, `VIEW_NOMINAL`, the top's clock
-leaf split (`LEAF_SPAN_UM` at the top) and the ECO stage's reroute
-(`ECO_REROUTE`). R1 was built and signed off before all of these.
-
-**The latest release run is R5** (runs/index.rst, R5): `make signoff` on a
-clean clone of commit 50f3f2e with an empty build folder, every step in one
-make, 3 h 36 min on this machine. Its verdicts:
+**Release 1.1 is commit 50f3f2e**, built by the release run R5
+(runs/index.rst, R5): `make signoff` on a clean clone with an empty build
+folder, every step in one make, 3 h 36 min on this machine. The hand-off
+package (`make handoff`) was built from R5's final databases and read back
+in fresh sessions (`make handoff-check`, all four sessions pass). The block
+is not signed off, and `signoff run --release` was not run, since items
+remain open at both levels. R5's verdicts:
 
     SIGNOFF OPEN ldpc_engine (not signed off): 26 passed; open: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF FAIL ldpc_top (not signed off): 22 passed; failed: clocks; open: ir, slack, electrical, sdc, levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
@@ -101,12 +51,44 @@ The engine passes every check but electrical, open under its row on one
 slew pin (0.323 ns against 0.32 ns). The top's only failure is the pending
 row of the port registers, which had nothing left under it: the port
 registers now lie within 45.4 ps against 47.15 ps. That row is removed, so
-every item that fails at either level is now on the pending list with
-R5's figure: at the top hold at FF (-10.0 ps on 6 endpoints), two slew
-pins, clock-pin slew on 14 pins, IR drop as sign-off models it, the
-shift-mode reset bound, and levels, which is open while the engine is.
-R3 (commit 8cb1630, resumed at 43adba2) and R4 (commit a0529ab, engine
-only) came before it.
+every item that fails at either level is on the pending list with R5's
+figure: at the top hold at FF (-10.0 ps on 6 endpoints), two slew pins,
+clock-pin slew on 14 pins, IR drop as sign-off models it, the shift-mode
+reset bound, and levels, which stays open while the engine is. Scan shift,
+four-state simulation, flat timing in both modes, the floorplan checks and
+the drop check with spread engine currents ran on R5's final files.
+
+Commits after 50f3f2e change records, documents and pending rows, and add
+one trial setting to the ECO stage (`ECO_REROUTE=full`); no stage that the
+release runs by default has changed.
+
+Release 1.0 was commit 419354c, built by R1, with SIGNOFF FAIL at both
+levels. Release 1.1 carries these changes since then:
+- the release steps' marks that let a second `make release` pass over steps
+  that ended well, and a release that records a sign-off FAIL and goes on to
+  the other level and the project's checks (43adba2);
+- the top's SDC gives the engine views' early cell delays 0.86, since the
+  views carry only the late clock-to-output arc (fb0d4ab, T10);
+- the stages after the tree read the SDC after the wire parasitics
+  (`REFERENCE_ON_WIRES`, both levels), registers leave the trunk nets
+  (`TRUNK_LEAVES`) and, at the top only, the clock gates cluster near their
+  leaves (`GATE_CLUSTERS`); slew repair after the tree lifts the test
+  ports' case analysis, which had kept the resizer off the scan-enable
+  trees (5370838, E16);
+- the top's global-route estimate is scaled class by class to its own
+  routed extraction, and the top's clock wires are capped at 100 um
+  (b204a6a, T11g, T11b); each engine's clock branch at the top has a spur
+  buffer of its own (011edd3, T11c);
+- the engine's clock leaf buffers stand at their registers' centre and
+  leaves wider than 25 um are split (9acd4ea, E18);
+- an M5 blockage 1 um wide along each memory's pin edge in the engine
+  (a0529ab, E19);
+- the ECO stage ends each swap step in a full timing update (43adba2).
+
+Trials stay off by default: `PORT_LEAVES`, `VIEW_NOMINAL`, the top's clock
+leaf split (`LEAF_SPAN_UM` at the top) and the ECO stage's reroute
+(`ECO_REROUTE=1` for the changed nets, `ECO_REROUTE=full` for the whole
+level).
 
 ## Targets and results
 
