@@ -11,12 +11,16 @@ registers do is specified in the interface note. These notes give what the SoC
 needs to place, clock, constrain, power and test the block, and the figures
 behind it.
 
-The block is **not signed off**: release 1.0 comes from the release run R1,
-whose sign-off verdict is SIGNOFF FAIL at both levels. The hand-off views come
-from the final databases of R1, and every miss that is still open is listed
-at the end with its figure. Run names (R1, E11, T4e and so on) are those of
-the run table. Figures that we measured for these notes name the make target
-and the log or report that gave them.
+The block is **not signed off**. Release 1.1 comes from the release run R5,
+a clean ``make signoff`` of commit 50f3f2e. Its sign-off verdict is SIGNOFF
+OPEN for the engine, which passes every check but electrical, where one slew
+pin is open. The top's verdict is SIGNOFF FAIL, and it failed only because the
+pending row for the port-register skew had nothing left under it. That row is
+now removed, so every failing item of both levels is on the pending list. The
+hand-off views come from the final databases of R5, and every miss that is
+still open is listed at the end with its figure. Run names (R1, R5, E11, T4e
+and so on) are those of the run table. Figures that we measured for these
+notes name the make target and the log or report that gave them.
 
 Outline, pins and layers
 ------------------------
@@ -51,7 +55,8 @@ their edges, so the SoC can reach each interface from one side.
      - x 219.4 to 662.2
    * - top face
      - M9
-     - ``VDD``, ``VSS``: vertical straps 1.6 um wide, 43 shapes each
+     - ``VDD``, ``VSS``: vertical straps 2 um wide on a 6 um pitch, 146 and
+       147 shapes
      - across the die
 
 The top routes signals on M2 to M7 and carries its supply mesh on M8 and M9.
@@ -84,7 +89,7 @@ The SDC assumes 28 ps of setup and 8 ps of hold uncertainty on each clock,
 which must cover the SoC's jitter. Every crossing between the two clocks is
 synchronized inside the block.
 
-We measured the clock arrival at every register of the routed databases, one
+We measured the clock arrival at every register of R5's routed databases, one
 corner a session on their extraction, midway between early and late arrival as
 the port budgets count it (make handoff,
 build/handoff/reports/clock_arrival_LEVEL_CORNER.txt). The engine figures are
@@ -100,34 +105,34 @@ engine's ``clk`` pin arrival in the top to that mean.
      - engines' registers at the top
      - engine alone, flops / SRAM clock pins (mean)
    * - SS
-     - 733.8 (669.6 to 904.8)
-     - 113.2
-     - 805.9 to 824.7
-     - 373.2 / 268.2
+     - 758.1 (708.8 to 811.8)
+     - 118.5
+     - 815.2 to 840.8
+     - 359.6 / 260.5
    * - TT
-     - 556.7 (511.6 to 710.5)
-     - 85.0
-     - 611.3 to 630.3
-     - 281.7 / 208.7
+     - 573.1 (536.8 to 619.4)
+     - 88.9
+     - 624.7 to 642.5
+     - 269.6 / 201.8
    * - FF
-     - 455.6 (422.1 to 598.7)
-     - 69.2
-     - 497.4 to 515.3
-     - 230.3 / 175.4
+     - 467.3 (439.0 to 509.0)
+     - 72.5
+     - 515.6 to 529.1
+     - 219.1 / 168.7
 
 The port budgets count from the mean arrival at the block's registers, not
 from the pin. The SoC tree must therefore treat the block's ``clk`` pin as a
-sink with 733.8 ps of insertion delay at SS (556.7 at TT, 455.6 at FF) and its
-``reg_clk`` pin as one with 113.2 ps (85.0, 69.2), and balance its own
+sink with 758.1 ps of insertion delay at SS (573.1 at TT, 467.3 at FF) and its
+``reg_clk`` pin as one with 118.5 ps (88.9, 72.5), and balance its own
 registers on the block's ports to those arrivals at each corner. Any skew left
-between them comes out of the budgets below. The delay scales by 1.61 from FF
-to SS on ``clk`` and by 1.64 on ``reg_clk``, so a SoC tree that scales
+between them comes out of the budgets below. The delay scales by 1.62 from FF
+to SS on ``clk`` and by 1.63 on ``reg_clk``, so a SoC tree that scales
 differently must be balanced at both ends of that range.
 
-The top's own registers spread over 235 ps at SS, and the engines' registers
-lie 72 to 91 ps after the top's mean (R1). Inside the block these figures are
+The top's own registers spread over 103 ps at SS, and the engines' registers
+lie 57 to 83 ps after the top's mean (R5). Inside the block these figures are
 covered by the top's sign-off and by flat timing, which ran in both modes at
-SS and FF on R1's final netlists (R1).
+SS and FF on R5's final netlists (R5, ``make flat-timing``).
 
 Port budgets and interface slack
 --------------------------------
@@ -139,7 +144,7 @@ output loaded with 5 fF. A weaker driver or a heavier load comes out of the
 SoC's share.
 
 The slack is what the block leaves on its side of each budget, read back from
-the package in the functional mode, and in the shift mode for the scan ports
+R5's package in the functional mode, and in the shift mode for the scan ports
 (make handoff-check, build/handoff/check/ldpc_top_func/timing.txt and
 ldpc_top_shift/timing.txt). Setup is taken at SS and hold at FF.
 
@@ -154,49 +159,50 @@ ldpc_top_shift/timing.txt). Setup is taken at SS and hold at FF.
    * - detector
      - ``llr_valid``, ``llr_start``, ``llr_data`` in
      - 425 ps / 0
-     - 65.6
-     - -38.5 (misses)
+     - 85.7
+     - 25.9
    * - buffer manager
      - ``out_ready`` in
      - 470 ps / 0
-     - 27.0
-     - -13.1 (misses)
+     - 14.3
+     - 12.3
    * - buffer manager
      - ``out_valid``, ``out_last``, ``out_data`` out
      - 470 ps / 0
-     - 72.2
-     - 63.9
+     - 134.8
+     - 46.4
    * - register port
      - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` in
      - 1.6 ns / 0 on ``reg_clk``
-     - 2,154.8
-     - 23.1
+     - 2,153.5
+     - 23.8
    * - register port
      - ``reg_ack``, ``reg_rdata`` out
      - 1.6 ns / 0 on ``reg_clk``
-     - 2,158.7
-     - 60.7
+     - 2,160.2
+     - 60.6
    * - resets
      - ``rst_n``, ``reg_rst_n``
      - asynchronous, assertion bounded at 943 ps
-     - 89.2
+     - 54.7
      - no hold check
    * - scan, shift mode
      - ``scan_in`` in, ``scan_out`` out
      - 3.0 ns / 0 (30% of 10 ns)
-     - 6,638.2 in, 6,619.6 out (partial, see Read-back of the package)
-     - 150.2 in, 224.5 out
+     - 6,657.6 in, 6,662.4 out (partial, see Read-back of the package)
+     - 134.2 in, 190.8 out
 
-The tightest setup is ``out_ready`` at 27.0 ps. Hold misses at FF on the
-detector's inputs (-38.5 ps) and on ``out_ready`` (-13.1 ps), and in the
-functional mode on the scan inputs (-30.6 ps at FF), because the port
-registers that capture them arrive late against the registers' mean that the
-budgets count from (R1, open). Until that is closed the SoC must hold those
-inputs 38.5 ps past the clock edge at FF. ``scan_en`` and ``test_mode`` are static in both
-modes and have no budget. The request fields of the register port are held
-while ``reg_req`` is 1, and ``reg_rdata`` while ``reg_ack`` is 1, as the
-four-phase protocol requires, so the SoC side only has to meet the 1.6 ns
-budgets on ``reg_clk``.
+The tightest setup is ``out_ready`` at 14.3 ps. Every port meets hold at FF,
+the tightest ``out_ready`` at 12.3 ps, and the scan inputs meet it in the
+functional mode as well (23.5 ps at FF). R1 missed hold at FF on the
+detector's inputs, on ``out_ready`` and on the scan inputs, because the port
+registers that capture them arrived late against the registers' mean. In
+R5's sign-off the port registers lie within 45.4 ps of that mean at SS (limit
+47.2 ps), so the SoC needs no hold margin on these inputs beyond the budgets.
+``scan_en`` and ``test_mode`` are static in both modes and have no budget.
+The request fields of the register port are held while ``reg_req`` is 1, and
+``reg_rdata`` while ``reg_ack`` is 1, as the four-phase protocol requires, so
+the SoC side only has to meet the 1.6 ns budgets on ``reg_clk``.
 
 Resets and sequencing
 ---------------------
@@ -262,8 +268,8 @@ on the reset state, so a write is not lost and a read returns reset values.
 Power
 -----
 
-``VDD`` and ``VSS`` are the M9 straps of the top's mesh, 1.6 um wide at a
-21.6 um pitch for each net. The mesh drops through M8 to M5 in the channels
+``VDD`` and ``VSS`` are the M9 straps of the top's mesh, 2 um wide at a
+6 um pitch for each net. The mesh drops through M8 to M5 in the channels
 and through via stacks from M9 onto the engines' M6 straps. There is one supply
 domain, and the block needs no power sequencing beyond the resets above.
 
@@ -291,36 +297,37 @@ count its own drop against a budget of its own.
      - 1.0%
      - 0.92%
      - 0.86%
-     - R1
+     - R5
    * - top
      - 1.5%
      - 2.03%
-     - 2.01%
-     - R1, open
+     - 2.02%
+     - R5, open
    * - block, the sum
      - 2.5%
      - 2.95%
-     - 2.87%
+     - 2.88%
      -
    * - left for the SoC
      - 0
      - -0.45 points
-     - -0.37 points
+     - -0.38 points
      -
 
-The engine draws 113.7 mW on the workload at TT (R1), and its drop leaves
+The engine draws 114.0 mW on the workload at TT (R5), and its drop leaves
 0.08 and 0.14 points of its share unused. The top's new grid (M8 and M9 at
 2 um on a 6 um pitch, M7 pairs over each engine) took its drop from 9.81% and
-11.92% (S-T3) to 2.03% and 2.01% (S-T4e, and R1 again), worst over
-``g_engine[6]`` and ``g_engine[3]``. Sign-off draws each engine's current at the middle of its M6
-straps, and M8 and M9 are already at the deck's widest straps, so under that
-model the block exceeds its budget by 0.45 points on VDD and 0.37 on VSS, and
-nothing is left for the SoC. The engine's cells draw their current along the
-straps, through the engine's M5 straps every 4.32 um. With the current spread
-so, the project's own check (``make ir-spread``) reads 0.44% on VDD and 0.46%
-on VSS on R1's final top, and 2.03% and 2.01% with the current lumped as
-sign-off draws it (IR1). The top's row stays open against sign-off's figure;
-with the spread figure the block's sum is 1.36% on VDD and 1.32% on VSS, which
+11.92% (S-T3) to 2.03% and 2.01% (S-T4e and R1), and R5's sign-off reads
+2.03% and 2.02%, worst over ``g_engine[6]`` and ``g_engine[3]``. Sign-off
+draws each engine's current at the middle of its M6 straps, and M8 and M9 are
+already at the deck's widest straps, so under that model the block exceeds its
+budget by 0.45 points on VDD and 0.38 on VSS, and nothing is left for the SoC.
+The engine's cells draw their current along the straps, through the engine's
+M5 straps every 4.32 um. With the current spread so, the project's own check
+(``make ir-spread``, the last step of the release run) reads 0.45% on VDD and
+0.46% on VSS on R5's final top, and 2.03% and 2.01% with the current lumped
+as sign-off draws it (R5). The top's row stays open against sign-off's figure.
+With the spread figure the block's sum is 1.37% on VDD and 1.32% on VSS, which
 would leave about 1.1 points to the SoC.
 
 Scan and test mode
@@ -331,7 +338,7 @@ at 100 MHz. ``test_mode`` routes both resets around their synchronizers, so
 the tester controls them directly. Chains never mix clocks, and the reset
 synchronizers are on no chain. Every scan flop is an ``SDFH``, whose only
 output inverts, and each chain's ``scan_out`` driver restores the polarity.
-The chains were traced through the package's netlists in the order of the
+The chains were traced through R5's package netlists in the order of the
 chain reports (make handoff, build/handoff/scan/scan_chains.txt).
 
 .. list-table:: Scan chains of ldpc_top
@@ -346,14 +353,14 @@ chain reports (make handoff, build/handoff/scan/scan_chains.txt).
      - ``scan_out`` against ``scan_in``
    * - 0 to 6
      - ``clk``
-     - 4,822 each
+     - 4,942 each
      - 476
-     - top flops, then engine n's chain 0 and chain 1 (2,173 flops each)
+     - top flops, then engine n's chain 0 and chain 1 (2,233 flops each)
      - 2
      - true
    * - 7
      - ``clk``
-     - 4,819
+     - 4,939
      - 473
      - top flops, then engine 7's chains 0 and 1
      - 3
@@ -373,11 +380,12 @@ chain reports (make handoff, build/handoff/scan/scan_chains.txt).
      - 1
      - true
 
-A full load takes 4,822 shift cycles. Each chain port leaves 30% of the shift
+A full load takes 4,942 shift cycles. Each chain port leaves 30% of the shift
 period (3.0 ns) to the tester and the SoC's wiring. The capture mode is
 neither constrained nor signed off. The chains were shifted in simulation on
-the placed netlists (D3), and the trace confirms their order and polarity in
-the routed ones. The package's scan/ldpc_top_chain_order.txt gives every flop
+R5's final netlists (``make scan-shift``, 2 chains at the engine and 10 at the
+top), and the trace confirms their order and polarity in the package's
+netlists. The package's scan/ldpc_top_chain_order.txt gives every flop
 of every chain with its polarity, for pattern generation.
 
 Approved cell list
@@ -394,10 +402,11 @@ The product's approved list is derived from the installed kit at build time by
 On the installed kit it approves 347 of 835 cells (130 LVT, 130 RVT, 87 SLVT)
 and keeps a clock list of 84 (24 buffers, 40 inverters, 20 clock gates), as
 ``make cells`` reports in build/cells/summary.txt. The cell report of each
-routed level found 0 unapproved cells and 0 clock drivers outside the clock
-list, with 13.31% SLVT in the engine (5,359 of 40,257) and 3.38% in the top
-(674 of 19,938) (R1). Any cell the SoC adds around the
-block, and any ECO inside it, must come from the same lists.
+routed level (make cell-report, build/flow/LEVEL/reports/6_cells.txt) found 0
+unapproved cells and 0 clock drivers outside the clock list, with 12.70% SLVT
+in the engine (5,087 of 40,049) and 4.12% in the top (820 of 19,923) (R5).
+Any cell the SoC adds around the block, and any ECO inside it, must come from
+the same lists.
 
 Hand-off package
 ----------------
@@ -465,14 +474,14 @@ comment that names the script and the sources it came from.
      - register
      - off the mean at SS / TT / FF (ps)
    * - ``ldpc_top``, ``clk``
-     - ``u_output_skid/out_data[63]``
-     - -1.0 / +0.4 / +1.0
+     - ``u_llr_packer/g_half[0].g_row[2].row_data[87]``
+     - +0.4 / -0.2 / -0.5
    * - ``ldpc_top``, ``reg_clk``
-     - ``u_reg_bridge/request_index[10]``
-     - -4.8 / -2.3 / -1.0
+     - ``u_reg_bridge/request_index[13]``
+     - -3.8 / -1.6 / -0.1
    * - ``ldpc_engine``, ``clk``
-     - ``u_unload/ret_last``
-     - -1.9 / +0.3 / +0.9
+     - ``g_row[13].u_row/v2c[3]``
+     - -0.1 / +0.1 / +0.2
 
 Sign-off picks the reference register of each corner alone, so its budgets and
 ours count from points a few picoseconds apart.
@@ -504,40 +513,42 @@ Slack is reported, not judged.
      - result
    * - ``ldpc_top``, func
      - 9,841
-     - +2.5
-     - -38.5 (90 endpoints, TNS -1,496.9), -10.9 at TT (4), -7.7 at SS (5)
-     - no input, the engines' ``VDD`` and ``VSS`` (16), 367 outputs
+     - +0.9
+     - -10.0 (6 endpoints, TNS -32.3), -1.2 at TT (1), +7.7 at SS
+     - no input, the engines' ``VDD`` and ``VSS`` (16), 375 outputs
      - pass
    * - ``ldpc_top``, shift
      - 527, with 7,816 unconstrained
-     - +737.2
-     - +3.4
+     - +738.0
+     - +4.5
      - as above
      - pass, partial
    * - ``ldpc_engine``, func
      - 10,784
-     - +1.6
-     - -1.3 (1 endpoint)
+     - +5.0
+     - +3.6
      - no input, 317 outputs
      - pass
    * - ``ldpc_engine``, shift
-     - 1,974, with 5,312 unconstrained
-     - +4,583.4
-     - +6.0
+     - 1,861, with 5,423 unconstrained
+     - +9,066.3
+     - +5.8
      - as above
      - pass, partial
 
-These are R1's read-back. In the functional mode the top's hold at FF is
--38.7 ps on 90 endpoints (TNS -1.5 ns) in R1's sign-off and -38.5 ps on 90
-(TNS -1,496.9 ps) in the read-back, and the engine's is -1.3 ps on one
-endpoint in both, so the package carries the timing that sign-off judged to
-within 0.2 ps. The shift mode is partial. With the
+These are the read-back of R5's package, and all four sessions passed. In the
+functional mode the top's hold at FF is -10.0 ps on 6 endpoints (32.3 ps in
+all) both in R5's sign-off and in the read-back, and -1.2 ps on one endpoint
+at TT in both. Setup at SS is +0.9 ps at the top and +5.0 ps at the engine in
+both, and the engine's hold at FF is +3.3 ps in sign-off and +3.6 ps in the
+read-back, so the package carries the timing that sign-off judged to within
+0.3 ps. The shift mode is partial. With the
 kit's Liberty, OpenSTA passes no clock through a clock gate whose ``SE`` is held at
 1, so every register behind a gate is unconstrained there. Sign-off times those registers, and a SoC
 timer that honours the gate's function will too.
 
-The check was seen to fail on bad copies of the package (logs in
-build/handoff_dev).
+The check was seen to fail on bad copies of an earlier package (logs in
+build/handoff_dev), and these cases were not run again on R5's package.
 With sdc/ldpc_top_func.sdc removed it stopped at the checksums. With the
 engine's SS SPEF cut in half and the checksums renewed, ``read_spef`` stopped
 it at a syntax error. With a port of the engine's functional SDC renamed, the
@@ -553,26 +564,27 @@ What the figures rest on
 - The top was placed on the placed engine's abstract and its tree and routes
   built on the views of the engine after its global route, whose LEF equals
   the routed engine's. Its ECO stage, final files, the package and its
-  read-back use the routed engine's views, as sign-off did (R1).
+  read-back use the routed engine's views, as sign-off did (R5).
 - One extraction serves all three corners, since the kit has one set of
   extraction rules.
 - The top's timing model and these notes time the engine only through its
   model. Paths inside the engines are covered by the engine's sign-off and by
-  flat timing (R1). Flat timing read the engines' return words 30.6 ps worse
-  in hold at FF than the top's sign-off did through the engine's FF view
-  (-61.2 against -30.6 ps, R1). The cause is the view: ``write_timing_model``
-  writes one arc from the clock to each output, the late one, and the early
-  arrival is 0.84 to 0.91 of it at every corner (T10). The top's
-  SDC therefore gives the engine views' early cell delays 0.86 in place of
-  the global 0.95 from commit fb0d4ab on; R1 and the package were made
-  before it. The package's timing models of both levels are written the same
-  way, so an integrator who times hold through them needs an early derate of
-  the same kind on them.
+  flat timing (R5). On R1's netlists flat timing read the engines' return
+  words 30.6 ps worse in hold at FF than the top's sign-off did through the
+  engine's FF view (-61.2 against -30.6 ps, R1). The cause is the view.
+  ``write_timing_model`` writes one arc from the clock to each output, the
+  late one, and the early arrival is 0.84 to 0.91 of it at every corner
+  (T10). The top's SDC therefore gives the engine views' early cell delays
+  0.86 in place of the global 0.95 from commit fb0d4ab on. R5 and the
+  package's top SDC carry that derate, and on R5 flat timing meets hold
+  through the engine boundaries by 21.6 ps. The package's timing models of
+  both levels are written the same way, so an integrator who times hold
+  through them needs an early derate of the same kind on them.
 - The read-back uses the kit's Liberty files as shipped. Sign-off reads a
   copy of the sequential libraries whose clock-gate arcs carry no condition,
   so it also times the registers behind the gates in the shift mode.
 - The package was made from the constraints that sign-off read and the final
-  databases of the release run, which were not rebuilt (R1).
+  databases of the release run, which were not rebuilt (R5).
 - IR drop assumes the plan's bump array and the workload's activity at TT.
 
 Open items
@@ -585,65 +597,70 @@ Open items
      - figure
      - run
    * - top IR drop
-     - 2.03% on VDD and 2.01% on VSS against 1.5%, worst over ``g_engine[6]``
+     - 2.03% on VDD and 2.02% on VSS against 1.5%, worst over ``g_engine[6]``
        and ``g_engine[3]``, with each engine's current drawn at the middle of
-       its M6 straps; 0.44% and 0.46% with the current spread along the
-       straps (the project's own check)
-     - R1, IR1
+       its M6 straps. With the current spread along the straps the project's
+       own check (``make ir-spread``) reads 0.45% and 0.46% and passes.
+     - R5
    * - top hold
-     - -38.7 ps at FF on 90 endpoints (1.5 ns in all), -11.1 ps at TT and
-       -7.2 ps at SS: the detector's ``llr_data``, the scan inputs and
-       ``out_ready`` into port registers whose clock arrives late, and the
-       engines' return words into their return links (-30.6 ps)
-     - R1
+     - -10.0 ps at FF on 6 of 9,636 endpoints (32.3 ps in all) and -1.2 ps at
+       TT on 1, in both modes, met at SS. The worst is the scan path from
+       ``g_engine[6].u_return_link/stage_data[7]`` into
+       ``g_engine[7].u_return_link/link_done`` (``SI``). Every port meets
+       hold. The global route ends at +0.7 ps after three repair rounds, and
+       a repair margin of 15 ps there ended no better.
+     - R5, T14
    * - top slew
-     - 2 pins over 0.32 ns at SS (0.335 ns), the register file's counter
-       clock-gate enables
-     - R1
+     - 2 pins over 0.32 ns at SS in both modes,
+       ``g_engine[4].u_return_link/_247_/A`` at 0.338 ns and ``_229_/A`` at
+       0.335 ns
+     - R5
    * - top clock-pin slew
-     - 166.6 ps at TT against 60 ps on 40 of 4,375 pins
-     - R1
-   * - top port skew
-     - 120.8 ps at SS against 47.2 ps, ``u_llr_packer/in_data[8]`` at 873.5 ps
-       against the port registers' mean of 752.7 ps, 16 of 89 over
-     - R1
+     - 72.9 ps at TT against 60 ps on 14 of 4,375 pins, worst
+       ``u_dispatcher/disp_data[45]``. Splitting the wide leaves meets it but
+       spreads the port registers to 70.9 ps, so the top keeps its leaves.
+     - R5, T12
    * - engines' clock balance
-     - the engines' flops lie about 100 ps after the top registers' balance
-       point at SS, kept on purpose (the plan's section Timing budgets)
-     - R1
-   * - engine routing
-     - 2 M4 shorts between a net and an SRAM's own obstruction at its pin
-       edge, at ``g_msg[1]`` and ``g_post[3]``; LVS finds no short
-     - R1
-   * - engine hold
-     - -1.3 ps at FF on 1 of 10,714 endpoints, a flop wired straight into a
-       scan input
-     - R1
-   * - engine clock-pin slew
-     - 66.5 ps at TT against 60 ps on 6 of 4,466 pins
-     - R1
+     - the engines' flops lie 93.2 ps after the top registers' balance point
+       at SS and their clock pins within -18.5 to +8.0 ps of it (make final,
+       build/flow/ldpc_top/reports/6_engine_clock.txt), kept on purpose (the
+       plan's section Timing budgets)
+     - R5
    * - engine slew
-     - 13 pins over 0.32 ns at SS, worst 0.352 ns
-     - R1
+     - 1 pin over 0.32 ns at SS in both modes, ``g_post[0].u_ram/_198_/A`` at
+       0.323 ns, driven from a scan flop's ``QN`` over a 74 um net. No
+       register has a faster twin, and a buffer needs a reroute.
+     - R5 (as R4), E20
    * - flat timing
-     - functional mode: setup +1.6 ps inside the engines and +6.1 ps through
-       their boundaries, -54.4 ps at 4 port endpoints where the flat run
-       counts the port budgets from a register inside an engine; hold at FF
-       -1.3 ps inside the engines (the engine's scan path, in each copy) and
-       -61.2 ps through the boundaries on 65 endpoints, the engines' return
-       words into the return links; the shift mode meets setup (+737.2 ps)
-       and hold (+3.4 ps)
-     - R1
+     - in the functional mode (make flat-timing,
+       build/flow/flat_timing/summary.txt) setup is +5.0 ps inside the
+       engines and +17.3 ps through their boundaries, and -56.4 ps on 8
+       endpoints (TNS -137.7 ps) from the input ports ``out_ready`` and
+       ``rst_n``, where the flat run counts the port budgets from a register
+       inside an engine. Hold at FF is +3.7 ps inside the engines and
+       +21.6 ps through the boundaries, and -10.0 ps on 8 endpoints (TNS
+       -34.7 ps) at the top's own registers, the scan path above and the
+       output skid's status and credit registers. The shift mode meets setup
+       (+738.0 ps) and hold (+4.5 ps).
+     - R5
    * - post-route repair
-     - the release's ECO stage swaps threshold voltages only; misses that need
-       a buffer stay; the top's ECO with buffers and a reroute is a trial,
+     - the release's ECO stage swaps threshold voltages only (48 swaps at the
+       engine and 122 at the top in R5), so misses that need a buffer or a
+       delay cell stay. The top's ECO with buffers and a reroute is a trial,
        whose router swept the whole top for an hour in its first iteration
-       and left 1,254 violations, so the flow repairs before routing instead
-     - R1, T5e, T10e
-   * - bench time
-     - 62 s against the tool's 40 s guidance
-     - R1
+       and left 1,254 violations. At the engine a reroute of the changed nets
+       took about 15 minutes an iteration and stopped twice on a kept net's
+       pin. The flow therefore repairs before routing instead.
+     - R5, T5e, T10e, E20
    * - shift-mode reset bound
      - the resets' assertion path is bounded at 10 ns in the shift mode, which
        the locked 0.943 ns for the crossings does not allow
-     - R1
+     - R5
+
+The top's ``levels`` check stays open while the engine's verdict is OPEN.
+R5 meets the other items of release 1.0's list. The engine routes with 0
+violations and passes LVS, meets hold at every corner (+3.3 ps at FF) and
+meets the clock-pin slew limit (28.6 ps at TT). The top's port registers lie
+within 45.4 ps of their mean at SS against 47.2 ps, and the top bench's seven
+runs took 36.7 s of simulation in R5's sign-off (36.8 s in a bench-only run
+on R5's clone) against the 40 s that sign-off asks.
