@@ -81,7 +81,9 @@ $(OUT)/5_4_route.odb: $(OUT)/5_3_grt.odb $(call stage,route)
 # at the top, not yet part of the release), what is left then gets buffers and
 # delay cells, and the changed nets are routed again on the route's thread
 # count; a session that ends with status 3 found a pin without an access point
-# and is run again (flow/eco.tcl). The top's engine views are an input.
+# and is run again (flow/eco.tcl). ECO_REROUTE=full (trial E21) routes the
+# whole level again after the buffers instead. The top's engine views are an
+# input.
 ECO_REROUTE ?= 0
 eco: $(OUT)/5_5_eco.odb
 $(OUT)/5_5_eco.odb: $(OUT)/5_4_route.odb flow/eco.tcl $(BACKEND)

@@ -354,7 +354,8 @@ proc port_register_skew {aim} {
   }
   return [list $bypassed $lifted $added $worst]
 }
-set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)}]
+set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) ne "0"}]
+set full_reroute [expr {$reroute && $::env(ECO_REROUTE) eq "full"}]
 set new_cells 0
 set touched 0
 set markers 0
@@ -438,6 +439,22 @@ if {$reroute} {
     }
   }
   incr touched $extra
+  # ECO_REROUTE=full (trial E21) takes every wire out and routes the whole
+  # level again on its stored guides, since a reroute of the changed nets
+  # alone left about 500 violations after two iterations of 15 minutes each
+  # and twice stopped on a kept net's pin without an access point (E20). On
+  # the engine it routed clean in 70 minutes, but the new route took setup to
+  # -3.9 ps and two other nets over the slew limit (E21).
+  if {$full_reroute} {
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} { continue }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr touched
+      }
+    }
+  }
   set new_cells [expr {[llength [$block getInsts]] - [dict size $masters]}]
   puts "ECO: $new_cells new cells, $touched nets to route again ($extra for unroutable pins)"
   global_route -end_incremental -congestion_report_file $out_dir/reports/5_eco_congestion.rpt

@@ -143,8 +143,10 @@ figure and cause.
   every outline, and no register has a faster twin, so a buffer needs a
   reroute: a reroute of the changed nets alone cost 15 minutes an
   iteration, was left with 505 violations after two and stopped twice on a
-  kept net's pin without an access point (E20); a full reroute after the
-  buffers is the trial E21 (runs/index.rst). R3's 7 router markers at the
+  kept net's pin without an access point (E20). A full reroute after the
+  buffers (E21, 70 minutes, 0 violations) mends that pin, but the new route
+  takes setup to -3.9 ps on 2 endpoints and two other nets, at 0.313 and
+  0.310 ns on R5's route, to 0.343 and 0.339 ns, so it stays a trial. R3's 7 router markers at the
   memories' pin edges came from nets that ran on M5 just inside a memory's
   edge and jogged on M4 through its obstruction; the M5 blockage 1 um wide
   along the pin edges (commit a0529ab) removed them, and the engine's
