@@ -108,9 +108,9 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # RESETS
-# rst_n and reg_rst_n are asynchronous. Each asserts its reset synchronizers at once (rst_n has one on each
-# clock) and is released through the synchronizer flops, or goes straight through when test_mode bypasses
-# them. The input delays only give the ports a clock. One core period of the mode bounds the assertion
+# rst_n and reg_rst_n are asynchronous. Each asserts the reset-pin stages of its reset synchronizers at once
+# (rst_n has one on each clock; on reg_clk the assertion then passes two plain flops) and is released through
+# the synchronizer flops, or goes straight through when test_mode bypasses them. The input delays only give the ports a clock. One core period of the mode bounds the assertion
 # path: in the shift mode test_mode bypasses the synchronizers, and a reset reaches flops and clock-gate
 # enables within one 10 ns shift cycle.
 set_input_delay {*}$core 0 [get_ports rst_n]

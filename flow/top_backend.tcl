@@ -78,8 +78,9 @@ proc read_top_views {{spef ""}} {
 # Each engine's clk pin against the top's registers, at SS. The engine's
 # registers lag its pin by the insertion delay that its view carries.
 proc engine_clock_offsets {insertion} {
+  # The clk registers only: the reg_clk registers' arrivals count from their own pin.
   set arrivals {}
-  foreach pin [all_registers -clock_pins] {
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
     if {![string match SDFH* $master] && ![string match DFF* $master]} { continue }
     lappend arrivals [get_property $pin arrival_max_rise]

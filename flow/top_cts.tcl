@@ -114,8 +114,9 @@ if {$step eq "tree"} {
   # engines' or the registers', until the two are within 15 ps.
   set_propagated_clock [all_clocks]
   proc register_mean {} {
+    # The clk registers only: the reg_clk registers' arrivals count from their own pin.
     set arrivals {}
-    foreach pin [all_registers -clock_pins] {
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
       set master [get_property [get_cells -of_objects $pin] ref_name]
       if {[string match SDFH* $master] || [string match DFF* $master]} { lappend arrivals [get_property $pin arrival_max_rise] }
     }

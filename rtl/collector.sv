@@ -35,7 +35,12 @@ module collector
   // CREDITS
   // Only the head engine gets credits, exactly one per word of its frame, and
   // never more than the return buffer has room for once the words already in
-  // flight have landed.
+  // flight have landed. A credit comes back as a free slot 10 cycles after it
+  // is issued (this credit register, the return link's, the engine's input
+  // register and credit count, its return register, the two return-link
+  // stages, the select register, the buffer write and the pop), so 10 or more
+  // credits let a frame leave at one word a cycle; 12 leave two to spare. The
+  // engine counts at most CREDITS unused credits, in four bits.
   logic [BUFFER_WIDTH:0] room;
   logic [7:0]            credits_sent;
   logic                  credit_issue;
@@ -117,6 +122,10 @@ module collector
     assign buffer_word[slot] = slot_word;
   end
 
+  function automatic logic [BUFFER_WIDTH-1:0] next_slot(logic [BUFFER_WIDTH-1:0] slot);
+    return slot == BUFFER_WIDTH'(CREDITS - 1) ? '0 : slot + 1'b1;
+  endfunction
+
   assign buffer_pop = buffer_count != '0 && (!stage_valid || stage_advance);
 
   always_ff @(posedge clk) begin
@@ -126,10 +135,10 @@ module collector
       buffer_count <= '0;
     end else begin
       if (select_valid) begin
-        write_pointer <= write_pointer + 1'b1;
+        write_pointer <= next_slot(write_pointer);
       end
       if (buffer_pop) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_pointer <= next_slot(read_pointer);
       end
       buffer_count <= buffer_count + (BUFFER_WIDTH + 1)'(select_valid) - (BUFFER_WIDTH + 1)'(buffer_pop);
     end

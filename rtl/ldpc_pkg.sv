@@ -23,7 +23,7 @@ package ldpc_pkg;
 
   // BLOCK
   localparam int ENGINES = 8;
-  localparam int CREDITS = 8;
+  localparam int CREDITS = 12;                         // above the 10-cycle credit round trip
   localparam int ENGINE_SCAN_CHAINS = 2;
   localparam int TOP_SCAN_CHAINS = 10;
   localparam logic [23:0] CORR_TABLE_RESET = 24'h249493;

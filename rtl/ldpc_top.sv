@@ -50,14 +50,14 @@ module ldpc_top
     .reset_out_n (core_reset_n)
   );
 
-  reset_sync u_reg_reset_sync (
+  reset_sync #(.SYNC_ASSERT(1'b1)) u_reg_reset_sync (
     .clk         (reg_clk),
     .reset_in_n  (reg_rst_n),
     .test_mode   (test_mode),
     .reset_out_n (reg_reset_n)
   );
 
-  reset_sync u_reg_core_reset_sync (
+  reset_sync #(.SYNC_ASSERT(1'b1)) u_reg_core_reset_sync (
     .clk         (reg_clk),
     .reset_in_n  (rst_n),
     .test_mode   (test_mode),

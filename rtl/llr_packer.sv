@@ -134,25 +134,29 @@ module llr_packer
 
   // WORD SEQUENCER
   // One bit per half and group word, so the read mux has registered one-hot
-  // selects. A truncating start drops whatever is left of the old
-  // codeword's column.
+  // selects. A truncating start drops whatever is left of the truncated
+  // codeword's column. A codeword's last column belongs to a complete
+  // codeword, which a start no longer truncates, so it is always sent whole.
   localparam int PICKS = 2 * GROUP_WORDS;
   localparam logic [PICKS-1:0] PICK_FIRST = PICKS'(1) | (PICKS'(1) << GROUP_WORDS);
 
   logic [PICKS-1:0]        send_pick;
   logic                    send_first;
+  logic                    send_incomplete;   // the column's codeword is still loading
   logic [ENGINE_WIDTH-1:0] send_engine;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       send_pick <= '0;
       send_first <= 1'b0;
+      send_incomplete <= 1'b0;
       send_engine <= '0;
     end else if (column_done) begin
       send_pick <= fill_half ? PICKS'(1) << GROUP_WORDS : PICKS'(1);
       send_first <= write_column == '0;
+      send_incomplete <= write_column != COLUMN_WIDTH'(COLUMNS - 1);
       send_engine <= engine;
-    end else if (truncate) begin
+    end else if (truncate && send_incomplete) begin
       send_pick <= '0;
     end else begin
       send_pick <= (send_pick << 1) & ~PICK_FIRST;
