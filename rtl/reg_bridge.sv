@@ -2,8 +2,8 @@
 module reg_bridge (
   // REGISTER PORT SIDE
   input  logic        reg_clk,
-  input  logic        reg_reset_n,        // register port reset, synchronized
-  input  logic        reg_core_reset_n,   // core reset, synchronized to reg_clk
+  input  logic        reg_reset_n,        // register port reset, synchronous to reg_clk
+  input  logic        reg_core_reset_n,   // core reset, synchronous to reg_clk
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [13:0] reg_index,          // byte address bits [15:2]
@@ -101,16 +101,30 @@ module reg_bridge (
 
   // ACKNOWLEDGE BACK TO REG_CLK
   // Once set, reg_ack and reg_rdata hold until reg_req falls, also across a
-  // core reset.
-  logic ack_taken;
-  logic rdata_clk;
+  // core reset. The synchronized acknowledge passes two more flops, as many as
+  // a core reset's assertion passes on reg_clk, so a core reset that falls
+  // before the acknowledge would otherwise be taken still holds it back.
+  logic       ack_taken;
+  logic       rdata_clk;
+  logic       ack_synchronized;
+  logic [1:0] ack_delay;
 
   sync_2ff u_ack_sync (
     .clk      (reg_clk),
     .reset    (!reg_reset_n),
     .data_in  (acknowledge),
-    .data_out (ack_sync)
+    .data_out (ack_synchronized)
   );
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_reset_n) begin
+      ack_delay <= '0;
+    end else begin
+      ack_delay <= {ack_delay[0], ack_synchronized};
+    end
+  end
+
+  assign ack_sync = ack_delay[1];
 
   assign ack_taken = request && ack_sync && reg_core_reset_n;
 
