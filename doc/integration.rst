@@ -243,7 +243,9 @@ alone. A core reset alone loses the codewords in flight, keeps a register
 access that was already acknowledged, and carries out a pending one after the
 reset on the reset state. A register-side reset alone leaves the traffic and
 the registers untouched. No port takes a transfer while the logic behind it is
-in reset. The interface note gives the edge-by-edge behaviour and the outcome
+in reset, except that ``reg_ack`` can still rise at the first two ``reg_clk``
+edges of a core reset for an access that the core performed before the reset,
+which the reset then undoes. The interface note gives the edge-by-edge behaviour and the outcome
 of every reset that meets a request.
 
 Register port
@@ -253,15 +255,17 @@ The register port is a four-phase request and acknowledge on ``reg_clk`` with
 a 16-bit byte address and 32-bit data. The requester sets ``reg_write``,
 ``reg_addr`` and ``reg_wdata``, raises ``reg_req`` and holds them unchanged
 while ``reg_req`` is 1. The block synchronizes the request into ``clk``, performs
-the access in one core cycle and synchronizes the acknowledge back, which
-takes about three ``reg_clk`` and four ``clk`` cycles. After a read
+the access in one core cycle and synchronizes the acknowledge back. At the
+rated clocks ``reg_ack`` rises at most six rising ``reg_clk`` edges after the
+edge that first samples ``reg_req`` at 1. After a read
 ``reg_rdata`` is valid while ``reg_ack`` is 1. The requester then lowers
 ``reg_req``, and ``reg_ack`` falls at the first rising ``reg_clk`` edge at
 which ``reg_req`` is 0.
 
 Across a core reset, a ``reg_ack`` already at 1 holds with its ``reg_rdata``
 until ``reg_req`` falls, and the access is not repeated. A request that has
-not been acknowledged waits, with ``reg_ack`` at 0, until the fourth rising
+not been acknowledged by the second rising ``reg_clk`` edge at which ``rst_n``
+is sampled low waits, with ``reg_ack`` at 0, until the fourth rising
 ``reg_clk`` edge at which ``rst_n`` is sampled high, and is then carried out
 on the reset state, so a write is not lost and a read returns reset values.
 

@@ -151,14 +151,16 @@ exactly the codewords that are not delivered. At a start:
   search starts at the engine after the one last dispatched (engine 0 first
   after a core reset).
 - If no engine is free, the codeword is dropped and counted. Its LLRs are
-  ignored.
+  ignored. A dropped codeword is never truncated.
 
 LLRs after the 9,600th and before the next start, and valid cycles before the
 first start after a core reset, are ignored.
 
 An engine is free when it has saved the frame of its last codeword for output
-and holds no other codeword, even if that frame has not yet been sent. An
-engine can therefore hold two codewords: one saved frame waiting for the
+and holds no other codeword, even if that frame has not yet been sent. A
+codeword counts as held by its engine until its status word has passed into
+the two-word output buffer that drives the pins, and an engine that holds two
+codewords is busy. An engine can therefore hold two codewords: one saved frame waiting for the
 output and one codeword loading or decoding. It is busy from the start that
 chooses it until that codeword has been decoded and saved, and a decode that
 ends while the earlier frame is still unsent keeps it busy until that frame
@@ -248,8 +250,9 @@ The port uses a four-phase handshake on ``reg_clk``:
    at 0.
 
 Once ``reg_ack`` is 1, it and ``reg_rdata`` hold until ``reg_req`` falls, also
-across a core reset. An access takes about three ``reg_clk`` cycles and four
-``clk`` cycles from ``reg_req`` to ``reg_ack``. Addresses are byte addresses.
+across a core reset. Outside resets and at the rated clocks, ``reg_ack`` rises
+at most six rising ``reg_clk`` edges after the edge that first samples
+``reg_req`` at 1. Addresses are byte addresses.
 Bits [1:0] of ``reg_addr`` are ignored. A read of an unmapped address returns
 0, and a write to it or to a read-only register has no effect.
 
@@ -269,7 +272,7 @@ Bits [1:0] of ``reg_addr`` are ignored. A read of an unmapped address returns
    * - 0x0004
      - ITER_LIMIT
      - RW
-     - 15
+     - 15 (11 at 12 row units)
      - [3:0] iteration limit, [31:4] read as 0
    * - 0x0008
      - CORR_TABLE
@@ -281,7 +284,7 @@ Bits [1:0] of ``reg_addr`` are ignored. A read of an unmapped address returns
      - RO
      - 0x0000_00FF
      - [7:0] engine free for the next start, [15:8] engine holding at least
-       one codeword that has not been delivered, [31:16] read as 0
+       one codeword (held as defined under Detector input), [31:16] read as 0
    * - 0x0010
      - STARTED
      - RO
@@ -387,10 +390,13 @@ Where requests meet
      - ``reg_ack`` and ``reg_rdata`` hold until ``reg_req`` falls, and the
        access is not performed again
    * - core reset while a request waits for ``reg_ack``
-     - the access is performed after the reset, on the reset state
+     - the access is performed after the reset, on the reset state, unless
+       ``reg_ack`` rises at the first or second edge of the reset (see
+       Resets)
    * - register-side reset while ``reg_ack`` is 1
-     - ``reg_ack`` falls at the next rising ``reg_clk`` edge, and a request
-       still high after the reset starts the access again
+     - ``reg_ack`` falls at the third rising ``reg_clk`` edge at which
+       ``reg_rst_n`` is sampled low, and a request still high after the reset
+       starts the access again
    * - register-side reset while a request waits for ``reg_ack``
      - the access may or may not have been performed, and a request still
        high after the reset starts it again
@@ -405,18 +411,21 @@ Where requests meet
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously in its own
-clock domain. Both synchronizers stretch a reset pulse of any width to at
-least four cycles of their clock, and ``test_mode`` bypasses them.
+Each reset is asserted asynchronously into its synchronizers and released
+synchronously in each clock domain that it resets. The synchronizers stretch a
+reset pulse of any width to at least four cycles of their clock, and
+``test_mode`` bypasses them. On ``reg_clk`` the assertion is synchronized too,
+so the register port's logic sees a reset from the third rising ``reg_clk``
+edge at which it is sampled low.
 
 The core reset (``rst_n`` at 0) returns the whole ``clk`` domain to its reset
 state: the engines, the dispatcher, the collector, the registers and the
 counters. The core domain enters and leaves reset on one edge. Counting the
 first rising ``clk`` edge at which ``rst_n`` is sampled high as edge 1, the
 detector input is ignored up to edge 7 and accepted from edge 8 (an
-``llr_start`` sampled at edge 8 starts a codeword). The output port offers the
-abort word from the cycle after the core leaves reset. Codewords in flight are
-lost.
+``llr_start`` sampled at edge 8 starts a codeword). ``out_valid`` rises with
+the abort word after edge 9, so the abort word is first sampled at edge 10.
+Codewords in flight are lost.
 
 Entering reset is delayed too. The synchronizer asserts at once, and the reset
 then passes four pipeline flops. Counting the first rising ``clk`` edge at
@@ -439,9 +448,11 @@ sampled by edge 3 is lost with the reset.
      - no meaning while ``out_valid`` is 0
      - not affected
    * - ``reg_ack``
-     - holds 1 until ``reg_req`` falls if it was 1, else 0 at least until the
-       fourth ``reg_clk`` edge at which ``rst_n`` is sampled high
-     - 0 from the next rising ``reg_clk`` edge
+     - holds 1 until ``reg_req`` falls if it was 1, else may rise at the first
+       or second ``reg_clk`` edge at which ``rst_n`` is sampled low and is 0
+       from the third until the fourth at which ``rst_n`` is sampled high
+     - 0 from the third rising ``reg_clk`` edge at which ``reg_rst_n`` is
+       sampled low
    * - ``reg_rdata``
      - holds
      - holds, with no meaning until the next read is acknowledged
@@ -452,17 +463,21 @@ sampled by edge 3 is lost with the reset.
 The core reset does not reset the ``reg_clk`` side of the register port. If
 ``reg_ack`` is already 1 when the core reset comes, ``reg_ack`` and
 ``reg_rdata`` hold until ``reg_req`` falls, and the access is not performed
-again after the reset. Otherwise ``reg_ack`` stays 0 from the assertion of
-``rst_n`` up to the fourth rising ``reg_clk`` edge at which ``rst_n`` is
-sampled high. A request that is pending then, or raised then, is carried out
-after that edge on the reset state, so a write is not lost and a read returns
-the reset values. The core may also have performed such an access just before
-the reset, which the reset undoes.
+again after the reset. Otherwise ``reg_ack`` can still rise at the first or
+second rising ``reg_clk`` edge at which ``rst_n`` is sampled low. It then
+acknowledges an access that the core performed before ``rst_n`` fell and that
+the reset undoes. From the third such edge up to the fourth rising ``reg_clk``
+edge at which ``rst_n`` is sampled high, ``reg_ack`` stays 0. A request that
+is pending then, or raised then, is carried out after that edge on the reset
+state, so a write is not lost and a read returns the reset values. The core
+may also have performed such an access just before the reset, which the reset
+undoes.
 
 The register-side reset (``reg_rst_n`` at 0) resets only the ``reg_clk``
-flops of the register port. ``reg_ack`` is 0 and ``reg_req`` is ignored while
-it lasts and until the fourth rising ``reg_clk`` edge at which ``reg_rst_n`` is
-sampled high. An access in progress when it is asserted may or may not have
+flops of the register port. From the third rising ``reg_clk`` edge at which
+``reg_rst_n`` is sampled low until the fourth at which it is sampled high,
+``reg_ack`` is 0 and ``reg_req`` is ignored. An access in progress when the
+reset is asserted, or requested at its first two edges, may or may not have
 been carried out in the core and must be repeated. A requester that keeps
 ``reg_req`` at 1 through the reset gets the access carried out again after
 that edge, so a write may take effect twice. The core domain, the registers

@@ -35,6 +35,65 @@ rtl/ldpc_code_pkg.sv with the shift table, each layer's circulant order and
 the bank offsets below, and checks every memory property stated in this note
 at R = 16 and at R = 12.
 
+The base matrix below gives one row per layer. Each entry is a block column
+and the shift of its circulant, in the order in which the engine processes the
+layer's circulants (its circulant order). The table is written by the same
+script.
+
+.. base matrix, written by model/construct_code.py from model/code_tables.json
+
+.. list-table:: Base matrix (block column/shift, in circulant order)
+   :header-rows: 1
+   :widths: 1 12
+
+   * - layer
+     - circulants
+   * - 0
+     - 0/9 7/0 11/18 13/58 16/87 20/60 25/14 28/45 35/2 37/58 41/59 47/42 48/33
+       54/67 59/84 61/81 67/55 69/93 74/94 78/94 81/2 86/93 88/33 97/94 99/92
+   * - 1
+     - 3/50 5/91 10/18 14/12 18/35 22/40 26/77 31/74 35/13 37/86 42/72 45/25
+       49/40 53/56 58/44 62/71 66/43 70/80 73/5 78/83 81/21 84/78 88/69 89/64
+       98/84
+   * - 2
+     - 2/41 6/82 10/20 12/22 16/87 23/84 27/42 29/87 32/95 36/33 42/35 46/58
+       51/12 54/75 56/47 61/33 63/9 68/43 73/35 80/10 83/54 87/23 89/37 90/45
+       99/91
+   * - 3
+     - 1/25 5/9 8/3 15/0 17/51 21/19 27/17 28/49 33/15 38/17 43/58 47/95 49/73
+       52/11 56/83 61/72 64/41 70/80 74/80 77/9 79/14 83/85 88/87 90/47 91/45
+   * - 4
+     - 0/48 6/22 9/51 13/73 18/86 23/7 24/60 30/78 33/92 37/5 40/10 44/94 50/66
+       55/50 56/30 60/73 66/5 71/5 74/85 79/65 82/26 87/7 89/29 91/79 92/79
+   * - 5
+     - 3/7 4/5 11/1 14/0 16/93 21/93 24/89 30/95 34/70 36/24 43/40 45/84 48/33
+       52/88 58/48 63/2 65/40 71/85 72/33 76/32 81/46 85/53 90/82 92/91 93/76
+   * - 6
+     - 2/0 7/71 9/23 14/67 17/34 20/29 26/61 29/20 34/24 39/92 41/73 47/28
+       49/72 51/17 57/70 60/18 66/51 68/78 75/95 76/81 83/82 84/69 91/62 93/40
+       94/32
+   * - 7
+     - 1/13 7/82 10/7 15/50 19/69 22/1 25/82 29/59 33/13 36/8 40/15 45/65 50/75
+       54/37 57/23 59/82 65/53 70/57 76/59 77/23 80/2 87/84 92/83 94/54 95/26
+   * - 8
+     - 0/13 5/12 11/21 12/85 19/56 23/1 26/20 28/79 32/39 38/83 43/82 44/21
+       51/18 53/37 57/14 62/93 65/7 69/70 75/15 78/76 82/94 85/22 93/62 95/22
+       96/22
+   * - 9
+     - 3/68 6/75 8/23 15/94 19/23 20/11 27/23 30/86 31/31 39/34 42/20 44/90
+       48/70 55/32 59/26 62/35 67/91 68/58 72/61 79/3 84/3 85/29 94/46 96/9
+       97/46
+   * - 10
+     - 2/13 4/43 8/16 13/38 17/3 22/76 24/75 32/72 35/94 39/82 40/68 46/55
+       52/55 53/23 60/60 63/12 64/37 69/9 72/46 77/25 82/69 86/0 95/70 97/44
+       98/13
+   * - 11
+     - 1/68 4/62 9/36 12/12 18/19 21/68 25/68 31/22 34/27 38/95 41/0 46/25
+       50/74 55/34 58/29 64/47 67/81 71/26 73/4 75/53 80/15 86/60 96/72 98/38
+       99/41
+
+.. end of base matrix
+
 Arithmetic
 ----------
 
@@ -359,7 +418,9 @@ save area.
 
 The engine sends a return word only against a credit. Its credit count is 0
 after reset, each ``ret_credit`` pulse adds one and each word sent takes one.
-The top never has more than 8 credits outstanding at one engine. The frame is
+The top never has more than 12 credits outstanding at one engine. A credit
+comes back to the top as a free slot in its return buffer 10 cycles after it
+is granted, so 12 credits let a frame leave at one word a cycle. The frame is
 132 data words and then the engine status word with ``ret_last``: iterations
 used in [3:0], converged in [4], zeros above. ``sts_free`` and ``sts_done``
 rise together in the cycle after a copy ends, and ``sts_done`` falls in the
@@ -406,15 +467,18 @@ The top level ``ldpc_top`` holds about 12,000 cells and no SRAMs.
   claimed and has fewer than two codewords in the queue.
 - ``collector``. Drains the engines in dispatch order, so two consecutive
   frames can come from one engine. It grants credits only to the engine at
-  the head of the queue, into an 8-word return buffer, computes the CRC-32C
+  the head of the queue, into a 12-word return buffer, computes the CRC-32C
   over the 132 data words (64 bits a cycle), builds the status word and feeds
   an output skid buffer whose registers drive the east pins. After a core
   reset it first offers the abort word.
 - ``reg_bridge``. Input registers on the ``reg_clk`` side, the request level
   synchronized into ``clk`` by ``sync_2ff``, address, data and direction taken
   as qualified data, the access performed in one core cycle, the acknowledge
-  synchronized back, and read data captured into ``reg_clk`` flops on the edge
-  at which ``reg_ack`` rises. The request level rises only while the
+  synchronized back and delayed by two more flops, and read data captured into
+  ``reg_clk`` flops on the edge at which ``reg_ack`` rises. The delay equals
+  the two flops through which a core reset's assertion reaches the port's
+  logic, so a core reset that falls before the acknowledge would have been
+  taken still holds it back. The request level rises only while the
   synchronized acknowledge is low and falls as ``reg_ack`` rises, so a late
   acknowledge never answers the next request. ``reg_ack`` then holds until
   ``reg_req`` falls, and only the register-side reset clears it. A ``reg_clk``
@@ -462,10 +526,15 @@ Clocks and resets
 ``sync_2ff`` or is qualified data behind one, and is bounded at one core
 period.
 
-``rst_n`` and ``reg_rst_n`` enter four-flop synchronizers with asynchronous
-assert and synchronous release, so any pulse lasts at least four cycles inside.
-These are the only flops with an asynchronous reset, and they are left off the
-scan chains. ``test_mode`` bypasses them. The core reset then travels as a
+``rst_n`` and ``reg_rst_n`` enter four-flop synchronizers with synchronous
+release, so any pulse lasts at least four cycles inside. In the ``clk``
+synchronizer all four flops assert at once, and the first pipeline flop behind
+it synchronizes the assertion. In the two ``reg_clk`` synchronizers only the
+first two flops have the asynchronous reset and the last two pass the
+assertion on in step with ``reg_clk``, because their output goes straight into
+synchronous logic of the register port. The flops with the asynchronous reset
+are the only ones in the design, and they are left off the scan chains.
+``test_mode`` bypasses the synchronizers. The core reset then travels as a
 synchronous reset through four pipeline flops to every core flop: two in the
 top and two in each engine. The top's own logic takes its reset through an
 equal pipeline, so the whole core domain enters and leaves reset on one edge,
@@ -505,13 +574,14 @@ and the gated and ungated registers are made to arrive together:
 
 The intended figures at SS after the tree are a mean insertion delay of about
 450 ps, 35 ps from the 5th to the 95th percentile of the registers, no group
-more than 20 ps off the mean, and no clock-pin slew over 60 ps at TT. The
-top's tree is built the same way. Its engines hang from a trunk of their own
-from the clock pin, and delay buffers ahead of the top's tree bring its
-registers to the engines' registers, an insertion delay behind the engines'
-pins. The top's port registers then get delay cells of their own until each
-lies within 15 ps of their mean, against the 47 ps (5% of the period) that
-sign-off allows. The runs record the figures each tree met.
+more than 20 ps off the mean, and no clock-pin slew over 60 ps at TT. The top's
+tree is built the same way. Its engines hang from a trunk of their own from the
+clock pin, and delay buffers ahead of the top's tree bring the mean of its
+``clk`` registers to the engines' registers, an insertion delay behind the
+engines' pins. The ``reg_clk`` registers have a tree of their own and do not
+count in that mean. The top's port registers then get delay cells of their own
+until each lies within 15 ps of their mean, against the 47 ps (5% of the
+period) that sign-off allows. The runs record the figures each tree met.
 
 Three rules of the top's tree come from its runs (T10, T11b, T11c):
 
@@ -536,10 +606,10 @@ Modes and test
 --------------
 
 The functional mode has ``scan_en`` and ``test_mode`` at 0 and the shift mode
-both at 1. Every flop but the reset synchronizers is a scan flop (SDFH, inverted
-output only). Chains never mix clocks. Clock gates are ICG cells behind the
-``clock_gate`` wrapper, with their test enable driven by ``scan_en``, and gate
-every register group that has a common enable.
+both at 1. Every flop but the reset synchronizers' asynchronous-reset flops is
+a scan flop (SDFH, inverted output only). Chains never mix clocks. Clock gates
+are ICG cells behind the ``clock_gate`` wrapper, with their test enable driven
+by ``scan_en``, and gate every register group that has a common enable.
 
 Floorplan
 ---------
@@ -813,12 +883,21 @@ dispatch queue and the register acknowledge held across a core reset). Any
 later RTL change needs a reason from a report, a review finding or a failing
 test, named in its commit.
 
-One change has followed. E10's worst setup path (-58.0 ps) ran from the
-sequencer's one-hot message-bank select, one register fanning out to every bit
-of the message word across the engine. Each row unit now registers its own
-copy of the select from the bank number that the sequencer holds a cycle
-earlier (``bank_select``), which changes no cycle at the engine's ports and
-adds 120 flops (commit a8ddb3b).
+Since then the RTL has changed twice. In the engine, E10's worst setup path
+(-58.0 ps) ran from the sequencer's one-hot message-bank select, one register
+fanning out to every bit of the message word across the engine. Each row unit
+now registers its own copy of the select from the bank number that the
+sequencer holds a cycle earlier (``bank_select``), which changes no cycle at
+the engine's ports and adds 120 flops (commit a8ddb3b).
+
+In the top, three defects were mended (commits 17f7cd1 and 2bcee55), which
+leaves the engine as it was:
+
+- 12 credits and a 12-word return buffer in place of 8.
+- A truncating start clears the packer's column in flight only when that
+  column belongs to the truncated codeword.
+- The ``reg_clk`` reset synchronizers assert through two plain flops, and the
+  acknowledge into ``reg_clk`` is delayed by as many flops.
 
 The outline follows from the engine at 53% utilization ((cells + macros) /
 core) with that RTL.

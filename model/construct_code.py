@@ -4,6 +4,7 @@ import itertools
 import json
 import random
 import sys
+import textwrap
 from collections import defaultdict
 from pathlib import Path
 
@@ -12,6 +13,9 @@ import numpy as np
 ROOT = Path(__file__).resolve().parent.parent
 TABLES_PATH = ROOT / "model" / "code_tables.json"
 PACKAGE_PATH = ROOT / "rtl" / "ldpc_code_pkg.sv"
+PLAN_PATH = ROOT / "doc" / "plan.rst"
+TABLE_BEGIN = ".. base matrix, written by model/construct_code.py from model/code_tables.json\n"
+TABLE_END = ".. end of base matrix\n"
 
 SEED = 9600
 
@@ -504,6 +508,30 @@ def render_package(tables):
     )
 
 
+def render_table(tables):
+    lines = [
+        ".. list-table:: Base matrix (block column/shift, in circulant order)",
+        "   :header-rows: 1",
+        "   :widths: 1 12",
+        "",
+        "   * - layer",
+        "     - circulants",
+    ]
+    for layer, (columns, shifts) in enumerate(zip(tables["circulant_column"], tables["circulant_shift"])):
+        lines.append(f"   * - {layer}")
+        entries = " ".join(f"{column}/{shift}" for column, shift in zip(columns, shifts))
+        lines.extend(textwrap.wrap(entries, 79, initial_indent="     - ", subsequent_indent="       "))
+    return "\n".join(lines) + "\n"
+
+
+def plan_with_table(plan, tables):
+    if plan.count(TABLE_BEGIN) != 1 or plan.count(TABLE_END) != 1:
+        raise FailedCheck(f"{PLAN_PATH.relative_to(ROOT)} lacks the base matrix markers")
+    head, rest = plan.split(TABLE_BEGIN)
+    _, tail = rest.split(TABLE_END)
+    return head + TABLE_BEGIN + "\n" + render_table(tables) + "\n" + TABLE_END + tail
+
+
 def load_tables():
     document = json.loads(TABLES_PATH.read_text())
     return {key: document[key] for key in ("circulant_column", "circulant_shift", "bank_offset_r16", "bank_offset_r12")}
@@ -531,6 +559,9 @@ def main():
                 raise FailedCheck("committed tables differ from the construction")
             if PACKAGE_PATH.read_text() != render_package(tables):
                 raise FailedCheck("rtl/ldpc_code_pkg.sv differs from the committed tables")
+            plan = PLAN_PATH.read_text()
+            if plan != plan_with_table(plan, tables):
+                raise FailedCheck("the base matrix in doc/plan.rst differs from the committed tables")
             if args.flip_offset:
                 rows_units, column = args.flip_offset
                 offsets = bank_table(tables, rows_units)
@@ -541,7 +572,9 @@ def main():
             report = run_checks(derived)
             TABLES_PATH.write_text(render_json(derived))
             PACKAGE_PATH.write_text(render_package(derived))
-            report.append(f"wrote {TABLES_PATH.relative_to(ROOT)} and {PACKAGE_PATH.relative_to(ROOT)}")
+            PLAN_PATH.write_text(plan_with_table(PLAN_PATH.read_text(), derived))
+            report.append(f"wrote {TABLES_PATH.relative_to(ROOT)}, {PACKAGE_PATH.relative_to(ROOT)} "
+                          f"and the base matrix in {PLAN_PATH.relative_to(ROOT)}")
     except FailedCheck as failure:
         print(f"FAIL: {failure}", file=sys.stderr)
         return 1
