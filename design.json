@@ -70,7 +70,9 @@
       "+test=core_reset",
       "+test=output_stall +stall=38000",
       "+test=sequence",
-      "+test=register_reset"
+      "+test=register_reset",
+      "+test=output_rate",
+      "+test=truncate_tail"
     ],
     "timescale": "1ns/1ps"
   },

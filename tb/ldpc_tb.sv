@@ -420,6 +420,8 @@ module ldpc_tb;
   longint      output_closed = -1;               // last status or abort word taken, -1 before the abort word
   logic        first_offered = 1'b0;             // word 0 of the head frame has been seen or judged
   int          first_word_exact = 0;             // first words judged on the exact time
+  longint      frame_taken_from = 0;             // cycle at which word 0 of the current frame was taken
+  longint      frame_span = 0;                   // cycles from word 0 to the status word of the last frame
 
   function automatic logic large_entry(logic [23:0] table_value);
     for (int i = 0; i < 8; i++)
@@ -450,6 +452,7 @@ module ldpc_tb;
     end
 
     frame = frames[0];
+    if (word_index == 0) frame_taken_from = cycle;
     expected = word_index < DATA_WORDS ? case_expect[int'(frame.case_id)][word_index] : expected_status(frame);
     if (data != expected || last != (word_index == DATA_WORDS)) begin
       if (frame_errors == 0)
@@ -489,6 +492,7 @@ module ldpc_tb;
       if (case_converged[int'(frame.case_id)]) early_stop_engines[frame.engine] = 1'b1;
       if (large_entry(case_table[int'(frame.case_id)])) large_table_engines[frame.engine] = 1'b1;
       delivered_frames++;
+      frame_span = cycle - frame_taken_from;
       if (int'(frame.sequence_number) < measured_codewords) begin
         if (last_status_cycle >= 0 && cycle - last_status_cycle > largest_interval)
           largest_interval = cycle - last_status_cycle;
@@ -637,21 +641,68 @@ module ldpc_tb;
   endfunction
 
   // OUTPUT READY
-  int ready_mode = 1;      // 0 held low, 1 held high, 2 random
-  int ready_percent = 50;
-  int stall_permille = 0;  // chance per cycle of a long stall in random mode
-  int stall_left = 0;
+  int     ready_mode = 1;         // 0 held low, 1 held high, 2 random, 3 bursts
+  int     ready_percent = 50;
+  int     stall_permille = 0;     // chance per cycle of a long stall in random mode
+  int     stall_left = 0;
+  longint burst_origin = 0;       // first edge of a burst in burst mode
+  int     burst_period = PAIRS;   // one burst per codeword interval
 
   function automatic void ready_step();
     case (ready_mode)
       0: out_ready <= 1'b0;
       1: out_ready <= 1'b1;
+      3: out_ready <= cycle + 1 >= burst_origin && (cycle + 1 - burst_origin) % burst_period < FRAME_WORDS;
       default: begin
         if (stall_left > 0) stall_left--;
         else if (random_below(1000) < stall_permille) stall_left = 50 + random_below(600);
         out_ready <= stall_left == 0 && random_below(100) < ready_percent;
       end
     endcase
+  endfunction
+
+  // OUTPUT BURSTS
+  // In burst mode a burst that begins with the head frame already offered and none of its
+  // words taken must move that whole frame, one word a cycle.
+  logic   ready_before = 1'b0;
+  logic   burst_judged = 1'b0;
+  longint burst_from = 0;
+  int     burst_words = 0;
+  int     bursts_judged = 0;
+  frame_t burst_frame;
+  string  burst_activity;
+
+  function automatic string engine_activity(int engine);
+    if (engine_held[engine] < 2) return "idle";
+    if (engine_loaded[engine] < 0) return "loading its next codeword";
+    if (cycle < engine_loaded[engine] + longint'(engine_iterations[engine]) * ITERATION_CYCLES)
+      return "decoding its next codeword";
+    return "waiting with its next codeword decoded";
+  endfunction
+
+  function automatic void burst_step();
+    if (out_ready && !ready_before) begin
+      burst_from = cycle;
+      burst_words = 0;
+      burst_judged = ready_mode == 3 && core_powered_up && !expect_abort && frames.size() > 0 && word_index == 0 &&
+                     first_offered;
+      if (burst_judged) begin
+        burst_frame = frames[0];
+        burst_activity = engine_activity(int'(burst_frame.engine));
+      end
+    end
+    if (out_ready && out_valid) burst_words++;
+    if (!out_ready && ready_before && burst_judged) begin
+      burst_judged = 1'b0;
+      bursts_judged++;
+      $display("burst from cycle %0d moved %0d words of frame sequence %0d, engine %0d %s", burst_from, burst_words,
+               burst_frame.sequence_number, burst_frame.engine, burst_activity);
+      if (burst_words != FRAME_WORDS)
+        fail($sformatf("burst of %0d cycles from cycle %0d moved %0d words of frame sequence %0d (engine %0d %s)",
+                       FRAME_WORDS, burst_from, burst_words, burst_frame.sequence_number, burst_frame.engine,
+                       burst_activity));
+    end
+    ready_before = out_ready;
   endfunction
 
   // CORE CLOCK PROCESS
@@ -679,6 +730,7 @@ module ldpc_tb;
     if (edges_high == 12 && expect_abort && !abort_seen) fail("no abort word offered after core reset");
     if (out_valid && expect_abort) abort_seen = 1'b1;
     if (rst_n && llr_valid && llr_start) last_start_edge = edges_high;
+    burst_step();
 
     if (core_powered_up && !expect_abort && frames.size() > 0 && word_index == 0 && !first_offered) check_first_word();
     if (out_valid && out_ready && core_powered_up) take_word(out_data, out_last);
@@ -789,11 +841,21 @@ module ldpc_tb;
   end
 
   // REGISTER PORT CHECKS
+  // The checks read reg_ack before this edge updates it, so they judge the value set at
+  // the previous edge. Edge 1 of the register-side reset is the first edge that samples
+  // reg_rst_n low. The core reset's edges count from the fall of rst_n instead, because a
+  // pulse shorter than a reg_clk cycle still reaches the port through the synchronizer.
   logic reg_ack_before = 1'b0;
   logic reg_req_before = 1'b0;
   int   reg_edges_high = 0;
   int   reg_edges_low = 0;
-  int   core_low_reg_edges = 0;
+  int   core_reset_reg_edges = 0;  // reg_clk edges since rst_n fell
+  int   core_high_reg_edges = 0;   // of those, edges that sample rst_n high
+
+  always @(negedge rst_n) begin
+    core_reset_reg_edges = 0;
+    core_high_reg_edges = 0;
+  end
 
   always @(posedge reg_clk) begin
     if (reg_rst_n) begin
@@ -803,15 +865,21 @@ module ldpc_tb;
       reg_edges_high = 0;
       reg_edges_low = reg_edges_low + 1;
     end
-    core_low_reg_edges = rst_n ? 0 : core_low_reg_edges + 1;
+    core_reset_reg_edges = core_reset_reg_edges + 1;
+    if (rst_n) core_high_reg_edges = core_high_reg_edges + 1;
 
     // The requester answers within half a cycle, so reg_req is judged as sampled one edge earlier.
     if (reg_ack && !reg_ack_before && !reg_req_before && reg_powered_up) fail("reg_ack rose with no request");
     if (!reg_ack && reg_ack_before && reg_req_before && reg_rst_n) fail("reg_ack fell while reg_req was still 1");
-    if (reg_ack && (reg_edges_low > 1 || (reg_edges_high >= 1 && reg_edges_high <= 4)))
+
+    // Register-side reset: 0 from edge 3 until the fourth edge that samples reg_rst_n high
+    if (reg_ack && reg_powered_up && (reg_edges_low > 3 || (reg_edges_high >= 1 && reg_edges_high <= 4)))
       fail("reg_ack is 1 during or just after the register-side reset");
-    // An acknowledge already seen may stay up through a core reset until reg_req falls.
-    if (reg_ack && !reg_ack_before && core_low_reg_edges > 4) fail("reg_ack rose during core reset");
+
+    // Core reset: an acknowledge already up holds until reg_req falls. A new one may still
+    // rise at edge 1 or 2, but not from edge 3 up to the fourth edge that samples rst_n high.
+    if (reg_ack && !reg_ack_before && reg_powered_up && core_reset_reg_edges > 3 && core_high_reg_edges <= 4)
+      fail("reg_ack rose during core reset");
     reg_ack_before = reg_ack;
     reg_req_before = reg_req;
   end
@@ -1031,7 +1099,8 @@ module ldpc_tb;
     post_fill(random_below(30), 1'b1);
     wait (codewords_started == 2 && model_loaded_pairs >= 1000);
 
-    // Cut a read short, then raise a write that the port must ignore
+    // Cut a read short, then raise a write that the port must ignore. The port may still take
+    // a request sampled at the first two edges of the reset, so the write waits for the third.
     @(negedge reg_clk);
     reg_write = 1'b0;
     reg_addr = ADDR_STARTED;
@@ -1040,7 +1109,7 @@ module ldpc_tb;
     #0.7;
     reg_rst_n = 1'b0;
     reg_req = 1'b0;
-    repeat (2) @(negedge reg_clk);
+    repeat (3) @(negedge reg_clk);
     reg_write = 1'b1;
     reg_addr = ADDR_ITER_LIMIT;
     reg_wdata = 32'd2;
@@ -1356,6 +1425,81 @@ module ldpc_tb;
     check_counters();
   endtask
 
+  // OUTPUT RATE
+  // Hard codewords back to back every 4,800 cycles at the full limit, with out_ready high
+  // for 133 cycles of every 4,800. The bursts fall 100 cycles into the load of the start
+  // eight places later, which takes the frame's own engine, so each finds a whole frame
+  // offered while its engine loads the next codeword. The burst after them takes a frame
+  // from an idle engine. Only the first two codewords run the full limit, to keep the run
+  // short. Out_ready then stays high, and the last codeword leaves on its own through an
+  // idle block, so its 133 words must leave in 133 cycles.
+  localparam int RATE_FULL_LIMIT = 2;
+  localparam int RATE_STARTS = RATE_FULL_LIMIT + ENGINES;
+
+  task automatic run_output_rate();
+    watchdog_cycles = longint'(RATE_STARTS + 2) * PAIRS + 10000;
+    ready_mode = 0;
+    for (int n = 0; n < RATE_STARTS; n++)
+      post_codeword(n < RATE_FULL_LIMIT ? hard_case(n) : find_case("limit_hard_1"));
+    wait (codewords_started == 1);
+    burst_origin = cycle + 1 + 100;
+    ready_mode = 3;
+    wait (codewords_started == RATE_FULL_LIMIT && model_loaded_pairs >= 100);
+    reg_write_check(ADDR_ITER_LIMIT, 32'd1);
+
+    wait (codewords_started == RATE_STARTS && model_loaded_pairs >= 100);
+    reg_read_check(ADDR_STARTED, 32'(RATE_STARTS), "STARTED after the sustained starts");
+    reg_read_check(ADDR_DROPPED, 32'd0, "DROPPED after the sustained starts");
+    wait (bursts_judged == RATE_FULL_LIMIT + 1);
+    ready_mode = 1;
+
+    // Last frame alone
+    wait (delivered_frames == RATE_STARTS - 1);
+    if (frames.size() != 1 || first_offered) fail("bench: the last frame was offered before the others had left");
+    wait (delivered_frames == RATE_STARTS);
+    if (frame_span != FRAME_WORDS - 1)
+      fail($sformatf("frame from an idle block took %0d cycles from word 0 to the status word, not %0d", frame_span,
+                     FRAME_WORDS - 1));
+  endtask
+
+  // TRUNCATION AFTER A COMPLETE CODEWORD
+  // A complete codeword, a gap of g cycles with llr_valid low, a start with k valid cycles,
+  // and a start that cuts it short. The complete codeword must be delivered, and the
+  // cutting codeword must take the cut one's engine and place. The cutting start comes
+  // g + k + 1 cycles after the last pair, while the last column of the complete codeword
+  // can still be on its way to its engine. The cases cover g + k from 1 to 6, alternately
+  // with g = 0 and with k = 1. Each cutting codeword is complete and opens the next case.
+  task automatic run_truncate_tail();
+    int gap [] = '{0, 1, 0, 3, 0, 5};
+    int pairs [] = '{1, 1, 3, 1, 5, 1};
+    string complete_case;
+
+    watchdog_cycles = longint'(gap.size() + 2) * PAIRS + 10000;
+    reg_write_check(ADDR_ITER_LIMIT, 32'd1);
+    post_codeword(find_case("limit_easy_1"));
+    foreach (gap[i]) begin
+      complete_case = i % 2 == 0 ? "limit_hard_1" : "limit_easy_1";
+      if (gap[i] > 0) post_fill(gap[i]);
+      post_codeword(find_case("limit_easy_1"), pairs[i]);
+      post_codeword(find_case(complete_case));
+    end
+
+    foreach (gap[i]) begin
+      wait (codewords_started == 2 * i + 3 && model_loaded_pairs >= 4000);
+      reg_read_check(ADDR_STARTED, expected_started,
+                     $sformatf("STARTED with gap %0d and %0d pairs", gap[i], pairs[i]));
+      reg_read_check(ADDR_TRUNCATED, expected_truncated,
+                     $sformatf("TRUNCATED with gap %0d and %0d pairs", gap[i], pairs[i]));
+      reg_read_check(ADDR_DROPPED, 32'd0, $sformatf("DROPPED with gap %0d and %0d pairs", gap[i], pairs[i]));
+      reg_read_check(ADDR_DELIVERED, expected_delivered,
+                     $sformatf("DELIVERED with gap %0d and %0d pairs", gap[i], pairs[i]));
+      reg_read_check(ADDR_ENGINE_STATE, model_engine_state(),
+                     $sformatf("ENGINE_STATE with gap %0d and %0d pairs", gap[i], pairs[i]));
+    end
+    if (expected_truncated != 32'(gap.size()) || expected_delivered != 32'(gap.size()))
+      fail("bench: the cut codewords were not predicted as truncated");
+  endtask
+
   // A failed run ends 2,000 cycles after its first failure instead of waiting out its
   // frames, to keep the mutant runs short.
   initial begin
@@ -1406,6 +1550,8 @@ module ldpc_tb;
       "output_stall": run_output_stall();
       "sequence":     run_sequence();
       "register_reset": run_register_reset();
+      "output_rate":  run_output_rate();
+      "truncate_tail": run_truncate_tail();
       default:        fail({"unknown test '", test_name, "'"});
     endcase
     finish_run();
