@@ -19,7 +19,18 @@ pending row for the port-register skew had nothing left under it. That row is
 now removed, so every failing item of both levels is on the pending list. The
 hand-off views come from the final databases of R5, and every miss that is
 still open is listed at the end with its figure. Run names (R1, R5, E11, T4e
-and so on) are those of the run table. Figures measured for these
+and so on) are those of the run table.
+
+Release 1.1's RTL predates three mends in the top (the plan's section RTL
+freeze). With its RTL a frame leaves at 8 words in 10 cycles, so codewords
+can be dropped when ``out_ready`` is high for only 133 cycles of every 4,800;
+a start within a few cycles of a complete codeword's last LLR pair that is
+itself truncated stops the output until a core reset; and the resets reach
+the ``reg_clk`` logic asynchronously. The register-port timing in these notes
+is that of the present RTL, which the release run R7 built and signed off at
+the engine; with release 1.1's RTL ``reg_ack`` rises within four ``reg_clk``
+edges and stays 0 from the assertion of either reset. No hand-off package
+has been built from R7. Figures measured for these
 notes name the make target and the log or report that gave them.
 
 Outline, pins and layers

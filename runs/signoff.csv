@@ -1,34 +1,34 @@
 name,figure,value
 ldpc_engine,bench_codeword_interval_cycles,4800
 ldpc_engine,bench_lost_codewords,0
-ldpc_engine,bench_steady_from_ns,35988
-ldpc_engine,bench_steady_to_ns,72199
-ldpc_engine,cell_area_um2,4589.92
+ldpc_engine,bench_steady_from_ns,35958
+ldpc_engine,bench_steady_to_ns,72169
+ldpc_engine,cell_area_um2,4608.83
 ldpc_engine,core_area_um2,41183.3
 ldpc_engine,die_area_um2,41807.5
 ldpc_engine,excepted_endpoints,0
 ldpc_engine,exceptions,4
-ldpc_engine,hold_slack_ns,0.001197
+ldpc_engine,hold_slack_ns,0.001639
 ldpc_engine,period_ns,0.943
-ldpc_engine,power_mw,113.999
-ldpc_engine,setup_slack_ns,0.005015
+ldpc_engine,power_mw,113.98
+ldpc_engine,setup_slack_ns,0.001754
 ldpc_engine,synth_cells,32016
 ldpc_engine,timed_endpoints,21568
-ldpc_engine,wire_length_um,493193
+ldpc_engine,wire_length_um,491546
 ldpc_top,bench_codeword_interval_cycles,4800
 ldpc_top,bench_lost_codewords,0
-ldpc_top,bench_steady_from_ns,35988
-ldpc_top,bench_steady_to_ns,72199
-ldpc_top,cell_area_um2,3104.72
+ldpc_top,bench_steady_from_ns,35958
+ldpc_top,bench_steady_to_ns,72169
+ldpc_top,cell_area_um2,3283.14
 ldpc_top,core_area_um2,386045
 ldpc_top,die_area_um2,388327
-ldpc_top,excepted_endpoints,412
+ldpc_top,excepted_endpoints,392
 ldpc_top,exceptions,10
-ldpc_top,hold_slack_ns,-0.009996
+ldpc_top,hold_slack_ns,-0.045453
 ldpc_top,max_delays_ns,10.943
 ldpc_top,period_ns,0.943
-ldpc_top,power_mw,915.89
-ldpc_top,setup_slack_ns,0.000923
-ldpc_top,synth_cells,13578
-ldpc_top,timed_endpoints,19675
-ldpc_top,wire_length_um,497280
+ldpc_top,power_mw,915.77
+ldpc_top,setup_slack_ns,0.000826
+ldpc_top,synth_cells,14444
+ldpc_top,timed_endpoints,20751
+ldpc_top,wire_length_um,500332

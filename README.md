@@ -8,32 +8,36 @@ check and a status word. It targets ASAP7 at 943 ps (SS, 0.63 V, 100 C) with
 the product's approved cell list. Each engine holds 16 row units and 16 SRAM
 macros, and the block holds 128 macros.
 
-![routed top level with the eight routed engines merged, release 1.1 (run R5)](doc/pictures/ldpc_top_layout.png)
+![routed top level with the eight routed engines merged (run R7)](doc/pictures/ldpc_top_layout.png)
 
-The design is **not signed off**. Release 1.1 is declared (section Release)
-from the release run R5, which routed both levels, ran `signoff` at both and
-built the hand-off package. The release run R6 repeated R5's stages at a later
-commit and gave SIGNOFF OPEN at both levels: every miss that closure has not
-removed is listed in [signoff/pending](signoff/pending) with its figure and
-cause. Since R6 the engine's global route buffers its long slow nets (E23),
-which closed the engine's last slew pin in a trial sign-off; no release run
-has built both levels with that stage yet. The RTL is
-frozen at commit ab87280 (the plan's section RTL freeze), with one change
-since that run E10 called for: each row unit registers its own copy of the
-message-bank select.
+The design is **not signed off**. The last declared release is release 1.1
+(section Release), built by the release run R5. Three defects of the top's
+RTL were mended since (commits 17f7cd1 and 2bcee55): a frame left at 8 words
+in 10 cycles, so codewords were dropped at the slowest `out_ready` that the
+interface allows; a start that truncated the next codeword within a few
+cycles of a complete codeword's last LLR pair deleted that codeword's last
+column and stopped the output; and the resets' asynchronous assertion reached
+synchronous logic on `reg_clk`. The top's tree now balances the engines to the
+mean of its `clk` registers only. Release 1.1's RTL carries those defects.
 
-What is closed, from R5's sign-off at both levels: the bench, coverage,
-mutants, equivalence, gate-level simulation, crossings, power,
-constraints, setup at every corner at both levels, hold at every corner at
-the engine, routing, DRC and LVS at both levels (the top on the merged
-GDS), clock-pin slew at the engine, the port-register skew at both levels,
-the engine's IR drop, the approved cell list and the SLVT share at both
-levels, and scan shift and four-state simulation on the final netlists.
-What is open: at the top hold at FF (and at the top's own endpoints in flat
-timing), two slew pins, clock-pin slew, IR drop as sign-off models it, and
-the shift-mode reset bound against the locked limit; the engine's one slew
-pin of R5 and R6 is closed by E23's stage, which a release run has still to
-confirm at both levels (section Open).
+The release run R7 built both levels from a clean clone of commit 266b548,
+which holds the mended RTL, its bench and the engine's long-net buffers (E23).
+The engine reads **SIGNOFF PASS**, the first pass at either level. The top
+reads SIGNOFF OPEN: every item that fails is in
+[signoff/pending](signoff/pending) with its figure and cause. Its hold at FF
+is worse than R5's (-45.5 ps against -10.0 ps), all of it in engine 0's
+return link, so no release is declared from R7 (section Open). The RTL is
+frozen at commit ab87280 (the plan's section RTL freeze), with the engine's
+copies of the message-bank select (E10) and the three mends in the top since.
+
+What is closed, from R7's sign-off: every check of the engine, and at the top
+the bench, coverage, mutants, equivalence, gate-level simulation, crossings,
+power, constraints, setup at every corner, routing, DRC and LVS (on the merged
+GDS), the port-register skew, the levels check, the approved cell list and the
+SLVT share, with scan shift and four-state simulation on the final netlists.
+What is open at the top: hold at every corner (and at the engine boundary in
+flat timing), six slew pins, clock-pin slew, IR drop as sign-off models it,
+and the shift-mode reset bound against the locked limit (section Open).
 
 Every figure below names its run.
 
@@ -68,15 +72,19 @@ with the port-register row gone, both verdicts read OPEN:
     SIGNOFF OPEN ldpc_engine (not signed off): 26 passed; open: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF OPEN ldpc_top (not signed off): 22 passed; open: ir, slack, clocks, electrical, sdc, levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-Commits after 50f3f2e change records, documents and pending rows, and add
-trial settings that are off by default (`ECO_REROUTE=full` in the ECO stage,
-`LONG_NET_SPACING` and `ROUTE_SLEW_MARGIN` in the engine's global route),
-with one exception: from commit 9cd8d6f the engine's global route buffers
-each net over 40 um whose slowest sink reads over 178 ps (`LONG_NET_SLEW`,
-E23), and the engine's slew row has left the pending list. On R5's tree
-that engine signs off with every check passing but that removed row; the
-top has not been built on it, and the release's hand-off package is still
-R5's.
+R7 (runs/index.rst, R7) is `make signoff` on a clean clone of commit
+266b548, which holds the three mends of the top's RTL, the top bench's two
+new runs and the engine's long-net buffers (`LONG_NET_SLEW`, commit 9cd8d6f,
+E23). Its engine repeats E23 stage by stage and signs off; its top misses
+hold at every corner in one return link:
+
+    SIGNOFF PASS ldpc_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN ldpc_top (not signed off): 23 passed; open: ir, slack, clocks, electrical, sdc; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+No release is declared from R7 and no hand-off package was built from it. The
+hand-off package of release 1.1 is R5's, with the defects that the mends
+remove. The ECO stage at each level is a flow stage that runs on that level's
+routed database, and there is no layout-specific ECO script or patch.
 
 Release 1.0 was commit 419354c, built by R1, with SIGNOFF FAIL at both
 levels. Release 1.1 carries these changes since then:
@@ -108,73 +116,72 @@ level).
 
 ## Targets and results
 
-The figures of R5 come from commit 50f3f2e, those of R6 from commit cd0b0cd (the same stages), those of E23 from commit 9cd8d6f's engine global route on R5's tree, those of R3 from commit 8cb1630 (sign-off at 43adba2), those of
+The figures of R7 come from commit 266b548, those of R5 from commit 50f3f2e, those of R6 from commit cd0b0cd (the same stages), those of E23 from commit 9cd8d6f's engine global route on R5's tree, those of R3 from commit 8cb1630 (sign-off at 43adba2), those of
 R1 from commit 419354c; older runs were made on the committed scripts of
 their day (runs/index.rst).
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
-| core clock, engine | 943 ps at SS, 28 ps uncertainty, 5% OCV | setup WNS +5.0 ps, TNS 0, after the ECO stage (routed -23.7 ps) | R5 (as R4) |
-| core clock, top | 943 ps at SS | setup WNS +0.9 ps at SS, every corner met in both modes (routed -25.1 ps); R3 +7.6 ps | R5 |
-| across the hierarchy | 943 ps at SS, no hold violation at FF, in both modes | flat, functional mode: setup +5.0 ps inside the engines and +17.3 ps through the engine boundaries, -56.4 ps on 8 endpoints from input ports (`out_ready`, `rst_n`), where the flat run counts the port budgets from a register inside an engine; hold at FF +3.7 ps inside the engines (R3: -1.5 ps), +21.6 ps through the boundaries (R1: -61.2 ps), -10.0 ps at the top's own endpoints (8 in all); shift mode met (setup +738.0 ps, hold +4.5 ps) | R5 |
-| hold at FF, engine | no violation | met at every corner (+1.2 ps at SS, +5.1 ps at TT, +3.3 ps at FF); R3 missed by 1.45 ps at FF | R5 (as R4) |
-| hold at FF, top | no violation | -10.0 ps at FF on 6 endpoints (32.3 ps in all), -1.2 ps at TT on 1, SS met; the worst a scan path between the return links of engines 6 and 7 (R3: -7.0 ps on 6; R1: -38.7 ps on 90) | R5 |
-| clock trees | clock-pin slew 60 ps at TT, port registers within 47.2 ps | engine 28.6 ps at TT, port registers within 26.3 ps, met; top 72.9 ps on 14 of 4,375 pins (R3: 67.7 ps on 14), port registers within 45.4 ps at SS, met (R3: 47.4 ps) | R5 |
+| core clock, engine | 943 ps at SS, 28 ps uncertainty, 5% OCV | setup WNS +1.8 ps, TNS 0, after the ECO stage (routed -16.2 ps) | R7 (as E23) |
+| core clock, top | 943 ps at SS | setup WNS +0.8 ps at SS, every corner met in both modes (routed -29.7 ps); R5 +0.9 ps | R7 |
+| across the hierarchy | 943 ps at SS, no hold violation at FF, in both modes | flat, functional mode: setup +1.8 ps inside the engines and +22.9 ps through the engine boundaries, -41.9 ps on 17 endpoints from input ports (`out_ready`, `rst_n`), where the flat run counts the port budgets from a register inside an engine; hold at FF +1.6 ps inside the engines, -47.0 ps through the boundaries on 55 endpoints (engine 0's return words; R5 +21.6 ps) and 12 more at the top's own endpoints; shift mode met (setup +756.7 ps, hold +3.4 ps) | R7 |
+| hold at FF, engine | no violation | met at every corner (+3.0 ps at SS, +5.2 ps at TT, +1.6 ps at FF) | R7 (as E23) |
+| hold at FF, top | no violation | -45.5 ps at FF on 67 endpoints (1.97 ns in all), -34.8 ps at TT on 54 and -24.5 ps at SS on 43, all return words of engine 0 into its return link (R5: -10.0 ps at FF on 6; R1: -38.7 ps on 90) | R7 |
+| clock trees | clock-pin slew 60 ps at TT, port registers within 47.2 ps | engine 28.8 ps at TT, port registers within 25.2 ps, met; top 67.7 ps on 14 of 4,642 pins (R5: 72.9 ps on 14), port registers within 28.3 ps at SS, met (R5: 45.4 ps) | R7 |
 | clock balance, top | engines' registers balanced with the top's | engines' clock pins within -8.1 to +11.1 ps of the balance point at SS; their flops 100.9 ps after it, as the plan's section Timing budgets keeps | R1 |
 | port budgets and clocks | LLR in 425 ps, buffer manager 470 ps, register port 1.6 ns at 250 MHz, shift 100 MHz | written in the SDC; the sign-off checks of constraints pass at the engine | R1 |
-| sustained throughput | one codeword per 4,800 cycles | 4,800 cycles, 0 codewords lost | R1 |
+| sustained throughput | one codeword per 4,800 cycles; a frame in 133 consecutive cycles while its engine is idle, loading or waiting | 4,800 cycles, 0 codewords lost; every judged 133-cycle burst moved a whole frame over 38 starts at four burst phases, 0 dropped | R7, B1 |
 | output stall | one stall of up to 38,000 cycles loses nothing | 38,000-cycle stall at 15 iterations, nothing dropped | M3 |
-| bit-true decoding | model equals RTL | every frame of every bench run equal; gate-level runs equal | R1 |
-| mutants | 85% of 30, 70% of 20 in control | pass at both levels | R1, M9 |
-| coverage | 90% of lines and branches | passes at both levels | R1 |
-| unapproved cells | 0 at each level | 0 unapproved and 0 clock drivers outside the clock list at both levels, final databases | R1 |
-| SLVT share | at most 32% of instances per level | engine 12.70% (5,087 of 40,049), top 4.12% (820 of 19,923) | R5 |
-| engine utilization | 53% | 54.7% ((cells + taps + macros) / core) at the fixed outline | R5 |
+| bit-true decoding | model equals RTL | every frame of every bench run equal; gate-level runs equal | R7 |
+| mutants | 85% of 30, 70% of 20 in control | pass at both levels (engine 100%; top 93.3%, control 100%, the two survivors those of M9) | R7, M9 |
+| coverage | 90% of lines and branches | passes at both levels | R7 |
+| unapproved cells | 0 at each level | 0 unapproved and 0 clock drivers outside the clock list at both levels, final databases | R7 |
+| SLVT share | at most 32% of instances per level | engine 12.68% (5,100 of 40,229), top 3.74% (785 of 20,975) | R7 |
+| engine utilization | 53% | 54.8% ((cells + taps + macros) / core) at the fixed outline | R7 |
 | plain channels | at most 12 um | 10.37 um between engine columns, 34.56 um central channel | T2 |
 | free M6 tracks in the engine band | one third | 33.9% (1,054 of 3,105), final database | R1 |
-| engine cells | about 22,000 | 32,016 synthesized with the select copies (44,000 locked bound), 40,049 routed with buffers | R5 |
-| top cells | about 12,000 | 13,578 synthesized, 19,923 routed | R5 |
-| static IR drop | 2.5% per rail (1.5% top, 1.0% engine) | engine 0.92% at 114.0 mW; top 2.03% VDD, 2.02% VSS, worst over `g_engine[6]` and `g_engine[3]`, with each engine's current drawn at the middle of its straps (0.45% and 0.46% spread along them, `make ir-spread` on R5) | R5 |
-| sign-off, engine | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, routing, LVS, DRC, clocks and slack among them; electrical open on one pin at 0.323 ns (R5, R6). With the long-net buffers of the present flow, engine alone on R5's tree: 27 checks pass, every slew and capacitance item among them (worst 0.283 ns), setup +1.8 ps, hold +3.0 / +5.2 / +1.6 ps at SS / TT / FF; its only failure was the slew row, left with nothing under it and since removed | R6, E23 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass, DRC, LVS, routing and mutants among them; slack (hold), electrical, clocks (slew), sdc, ir and levels open (R5 read FAIL only on the port-skew row, since removed) | R6 |
-| scan chains | every flop on a chain, chains by clock | engine 2 chains of 2,233; top 10 chains over its 4,363 flops, chains 0 to 7 through both chains of one engine; all shifted clean on the final netlists | R5 |
-| no unknown control output after reset | four-state simulation | out_valid, out_last, reg_ack known, final top netlist | R5 |
-| routing, DRC, LVS | clean | engine and top: 0 router violations, DRC and LVS pass (the top on the merged GDS) | R5 |
+| engine cells | about 22,000 | 32,016 synthesized with the select copies (44,000 locked bound), 40,229 routed with buffers | R7 |
+| top cells | about 12,000 | 14,444 synthesized, 20,975 routed | R7 |
+| static IR drop | 2.5% per rail (1.5% top, 1.0% engine) | engine 0.92% at 114.0 mW; top 2.03% VDD, 2.02% VSS, worst over `g_engine[6]` and `g_engine[3]`, with each engine's current drawn at the middle of its straps (0.45% and 0.46% spread along them, `make ir-spread`) | R7 |
+| sign-off, engine | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass (R5 and R6: OPEN on one slew pin, 0.323 ns, which the long-net buffers of E23 removed) | R7 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass, DRC, LVS, routing, mutants and levels among them; slack (hold), electrical (6 slew pins), clocks (slew), sdc and ir open | R7 |
+| scan chains | every flop on a chain, chains by clock | engine 2 chains of 2,233; top 10 chains over its 4,634 flops, chains 0 to 7 through both chains of one engine; all shifted clean on the final netlists | R7 |
+| no unknown control output after reset | four-state simulation | out_valid, out_last, reg_ack known, final top netlist | R7 |
+| routing, DRC, LVS | clean | engine and top: 0 router violations, DRC and LVS pass (the top on the merged GDS) | R7 |
 
 The runs are listed in [runs/index.rst](runs/index.rst), with the release
-runs' own records under R1, R3, R5 and R6. runs/signoff.csv holds the figures
-that sign-off recorded from R5 at both levels (written by `signoff run
---record`); R6 recorded the same figures. R6 repeats every R5 figure in the
-table.
+runs' own records under R1, R3, R5, R6 and R7. runs/signoff.csv holds the
+figures that sign-off recorded from R7 at both levels (written by `signoff run
+--record`).
 
 ## Open
 
 Closure is not finished, and every miss stays in signoff/pending with its
 figure and cause.
 
-- **Engine slew, closed by the present flow, not yet in a release run.**
-  R5's and R6's engines meet every check but the slew limit on one pin,
-  `g_post[0].u_ram/_198_/A` at 0.323 ns at SS against 0.32 ns, driven from a
-  scan flop's QN over a 75 um net whose extracted capacitance is three
-  quarters coupling (17.4 of 23.1 fF), at 1.72 times its slew on a fresh
-  global route. On R5's route the ratio of routed to global-route slew
-  grows with a net's length (99th percentile 1.24 under 20 um, 1.73 to 1.81
-  from 40 um), which a slew margin proportional to the limit does not
-  follow. Three attempts failed: an ECO buffer with a reroute of the changed
-  nets (E20: 505 violations after two 15-minute iterations, two stops on
-  pins without access), the same with a full reroute (E21: the pin met, but
-  setup -3.9 ps and two other nets over the limit), and double spacing on
-  the long slow nets at global route (E22: overflow, or setup -227 ps after
-  a 26-minute route). The fourth, a buffer at the driver of each net over
-  40 um whose slowest sink reads over 178 ps after the global route's
-  repair (320 ps over a ratio of 1.8; `LONG_NET_SLEW`, the engine's default
-  from commit 9cd8d6f), routed R5's tree with no violation in 53 minutes and
-  signed off with no pin over the limit (worst 0.283 ns), setup +1.8 ps and
-  hold met at every corner (+1.6 ps at FF, R5 +3.3 ps): E23, engine alone.
-  The engine's slew row is removed. On E23's early views the top's global
-  route meets its gate after one repair round (+8.5 ps setup, +0.0 ps hold
-  at FF; R6 -13.6 / +0.7 ps after three; T15, not routed). A release run has
-  still to build the top on that engine and run flat timing over both.
+- **Top hold at engine 0's return link (R7).** R7's top misses hold by
+  45.5 ps at FF on 67 endpoints, 34.8 ps at TT on 54 and 24.5 ps at SS on 43,
+  every one a return word of engine 0 into the stage registers of
+  `g_engine[0].u_return_link`. The mended top RTL (12-word return buffer) moved the top's
+  placement, and that return link's stage gate now hangs from the leaf
+  `clkbuf_3_2_1_clk` 216 um east of it, through two wire buffers, so its
+  registers are clocked at 605.9 ps at FF against the engine's data at
+  571.7 ps. The global route read hold met (+0.2 ps after one repair round),
+  the routed extraction -61.6 ps, and the ECO stage's swaps -45.5 ps; the
+  engine's ports drive those D pins directly, so no swap can add delay there.
+  Two of the six slew pins (0.377 and 0.334 ns) are on the same return link.
+  This is the class of T10 and T11b (a return-link stage gate far from its
+  leaf), back on a new placement; the fix has to come before routing, and no
+  run has tried one yet. Flat timing reads the same miss (-47.0 ps through
+  the engine boundary), and hold inside the engines is met by 1.6 ps.
+- **Engine slew, closed.** R5's and R6's engines met every check but the
+  slew limit on one pin (0.323 ns against 0.32 ns), whose long net routes
+  up to 1.8 times slower than its global-route estimate. After three failed
+  attempts (E20, E21, E22), a buffer at the driver of each net over 40 um
+  whose slowest sink reads over 178 ps after the global route's repair
+  (`LONG_NET_SLEW`, E23, the engine's default from commit 9cd8d6f) closed
+  it: R7's engine repeats E23 and reads SIGNOFF PASS (worst slew 0.283 ns,
+  setup +1.8 ps, hold +1.6 ps at FF).
 - **Top hold and clock tree.** Seven causes have been found since R1, and
   the flow carries a fix for each; R3 is the first release run with all of
   them. The stages after the tree chose the port budgets' reference
@@ -240,35 +247,43 @@ figure and cause.
   2.03% and 2.01% with the engine drawn as sign-off draws it (IR1). It
   fails above 1.5% and is the release's last step; sign-off's ir check
   still judges the top. Tried again on R3's top with signoff 1.6d, and
-  signed off on R5's, sign-off's check draws the current as before (2.03%
-  on VDD, 2.02% on VSS); `make ir-spread` on R5 gives 0.45% and 0.46%.
+  signed off on R5's and R7's, sign-off's check draws the current as before
+  (2.03% on VDD, 2.02% on VSS on R7, signoff 1.6d); `make ir-spread` on R7
+  gives 0.45% and 0.46%.
 - **Shift-mode reset bound.** The resets' assertion path is bounded by one
   core period of each mode, 10 ns in the shift mode, which the locked
   max_delay_ns of 0.943 ns (stated for the crossings) does not allow; the
   crossings keep 0.943 ns in both modes.
-- **Flat timing.** On R5 the engines' return words meet hold through the
-  engine boundaries by 21.6 ps (R1: -61.2 ps on 65 endpoints, since the
-  engine's view carried the late arc only, T10), and hold inside the
-  engines is met by 3.7 ps (R3: -1.5 ps). Flat hold misses remain at the
-  top's own endpoints (-10.0 ps, the scan path that sign-off names), and
-  flat setup misses by 56.4 ps on 8 paths from input ports (`out_ready`,
-  `rst_n`), whose budgets the flat run counts from a register inside an
-  engine.
-- **Bench and CI time.** The top bench's seven runs took 36.8 s together
-  on R5's clone, against the 40 s that sign-off asks (R3's sign-off, beside
-  another build, 56.8 s; R1 62 s), and 47 s in R6's sign-off, which ran
-  beside E23's detailed route: sign-off passed the bench with a note that
-  over 40 s slows its gate-level and mutant checks. The last CI run on a
-  clean clone took 17 min 29 s, against an aim of 20. Neither was changed to
-  get there: both figures come from this machine, which is faster than the
-  one of R1, and both depend on the load beside them.
-- **Release run time.** R5 took 3 h 36 min and R6 3 h 39 min from a clean
-  clone on this machine, with trials beside them, against the aim of about
-  five hours; the
-  engine's detailed route took 1 h 0 min and the top's 1 h 19 min, side by
-  side, and the top's sign-off 59 minutes. On the earlier machine R1
-  needed about six and a half hours. `make release` resumes after the steps
-  that ended well, and records a sign-off FAIL and goes on.
+- **Flat timing.** On R7 hold inside the engines is met by 1.6 ps and setup
+  inside them by 1.8 ps. Through the engine boundaries setup is met by
+  22.9 ps, and hold misses by 47.0 ps on 55 endpoints, engine 0's return
+  words that sign-off names (R5: met by 21.6 ps); 12 more hold misses lie at
+  the top's own endpoints. Flat setup misses by 41.9 ps on 17 paths from
+  input ports (`out_ready`, `rst_n`), whose budgets the flat run counts from
+  a register inside an engine (R5: 56.4 ps on 8). The shift mode meets both
+  (setup +756.7 ps, hold +3.4 ps).
+- **Bench.** The top bench's nine runs took 53 s together in R7's sign-off,
+  beside the engine's sign-off and the top's DRC, against the 40 s that
+  sign-off asks; it passed with a note that over 40 s slows its gate-level
+  and mutant checks. The two new runs add about 7.4 s (`output_rate` 4.7 s,
+  `truncate_tail` 2.6 s), and `output_rate` cannot be much shorter, since a
+  frame must wait eight loads for its engine to load again. Statements of
+  the interface note that the bench does not check exactly: the abort word's
+  first edge (10; the bench requires it by edge 12), the six-edge bound on
+  `reg_ack` (the bench waits up to 40 edges), and a frame's rate while its
+  engine decodes (the plan's about 700 cycles; no run judges it). At 12 row
+  units the bench does not run as it stands (its first-word time is measured
+  at 16 and it has no limit-11 vectors); `truncate_tail` and the frame span
+  were run there once in a scratch copy (B1). A core reset that falls exactly
+  on a rising `reg_clk` edge makes the bench's edge count and the
+  synchronizer's differ by one, which no committed run hits.
+- **CI time.** CI took 19 min 35 s on a clean clone of 266b548 with an
+  empty home folder, beside R7's early stages, against an aim of 20.
+- **Release run time.** R7 took 3 h 37 min from a clean clone on this
+  machine (R5 3 h 36 min, R6 3 h 39 min), against the aim of about five
+  hours. The engine's detailed route took 58 minutes and the top's 1 h 14 min,
+  side by side, and the top's sign-off 61 minutes. `make release` resumes
+  after the steps that ended well, and records a sign-off FAIL and goes on.
 - **The top's scan outputs at global route.** `scan_out[0]`'s driver beside
   engine 0 drives a long wire to the die's bottom edge, which the global
   route reads 15 to 60 ps short of its budget and routing meets; the top's
@@ -310,14 +325,12 @@ The test command, which CI runs:
 
     make ci
 
-It checks the code tables and the model, tests the approved-cell scripts,
+It checks the code tables, the plan's base matrix and the model, tests the approved-cell scripts,
 runs `signoff` on the bench, coverage and mutants (function checks) at both
 levels, takes the engine through global placement with the floorplan and
 constraint checks, and runs `signoff --early` at both levels. The steps run
-side by side (`CI_JOBS`, default 8). CI took 25 to 37 minutes on a clean
-clone (M8, M10), most of it in sign-off's top mutant run, and the top bench's
-runs take 62 s in all against the tool's 40 s guidance (R1), because the
-output-stall and drop runs each need about 77,000 cycles at 15 iterations.
+side by side (`CI_JOBS`, default 8). CI took 19 min 35 s on a clean clone
+of 266b548, most of it in sign-off's top mutant run (section Open, CI time).
 
 Other targets:
 
