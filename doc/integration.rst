@@ -267,8 +267,11 @@ a 16-bit byte address and 32-bit data. The requester sets ``reg_write``,
 ``reg_addr`` and ``reg_wdata``, raises ``reg_req`` and holds them unchanged
 while ``reg_req`` is 1. The block synchronizes the request into ``clk``, performs
 the access in one core cycle and synchronizes the acknowledge back. At the
-rated clocks ``reg_ack`` rises at most six rising ``reg_clk`` edges after the
-edge that first samples ``reg_req`` at 1. After a read
+rated clocks ``reg_ack`` rises five rising ``reg_clk`` edges after the edge
+that takes the request. That is the first edge that samples ``reg_req`` at 1,
+or ten edges after the previous request was taken if that is later, so a
+request that follows the previous one at once is acknowledged at most eight
+edges after it is first sampled. After a read
 ``reg_rdata`` is valid while ``reg_ack`` is 1. The requester then lowers
 ``reg_req``, and ``reg_ack`` falls at the first rising ``reg_clk`` edge at
 which ``reg_req`` is 0.

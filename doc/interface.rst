@@ -250,9 +250,14 @@ The port uses a four-phase handshake on ``reg_clk``:
    at 0.
 
 Once ``reg_ack`` is 1, it and ``reg_rdata`` hold until ``reg_req`` falls, also
-across a core reset. Outside resets and at the rated clocks, ``reg_ack`` rises
-at most six rising ``reg_clk`` edges after the edge that first samples
-``reg_req`` at 1. Addresses are byte addresses.
+across a core reset. Outside resets and at the rated clocks, the block takes
+a request at the first rising ``reg_clk`` edge that samples ``reg_req`` at 1,
+or ten edges after it took the previous request if that is later, since the
+previous acknowledge must clear first. ``reg_ack`` rises at the fifth edge
+after the request is taken. A request raised as soon as ``reg_ack`` is seen
+at 0 is therefore acknowledged at most eight edges after the edge that first
+samples it, and one raised five or more edges after the previous ``reg_ack``
+rose is acknowledged at the fifth. Addresses are byte addresses.
 Bits [1:0] of ``reg_addr`` are ignored. A read of an unmapped address returns
 0, and a write to it or to a read-only register has no effect.
 

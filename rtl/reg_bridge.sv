@@ -126,7 +126,10 @@ module reg_bridge (
 
   assign ack_sync = ack_delay[1];
 
-  assign ack_taken = request && ack_sync && reg_core_reset_n;
+  // The acknowledge answers only a request that is still up at this edge:
+  // request is reg_req as sampled at the edge before, and a requester may
+  // lower reg_req during a register-side reset before reg_ack rises.
+  assign ack_taken = request && reg_req && ack_sync && reg_core_reset_n;
 
   clock_gate u_rdata_gate (
     .clk       (reg_clk),

@@ -852,10 +852,34 @@ module ldpc_tb;
   int   core_reset_reg_edges = 0;  // reg_clk edges since rst_n fell
   int   core_high_reg_edges = 0;   // of those, edges that sample rst_n high
 
+  // Access latency
+  // With S the edge that first samples reg_req at 1 and T the edge at which the port took
+  // the access before (five edges before its reg_ack rose), reg_ack must rise exactly at
+  // edge max(S, T + 10) + 5 at the rated clocks. A reset is taken to act from the fall of
+  // its pin up to the fourth edge that samples the pin high. An access is not timed if a
+  // reset acts at any edge from its S to its acknowledge, or from the previous access's S
+  // to that one's acknowledge, because T then no longer gives the edge at which the port
+  // can take the request. A reset that lies wholly between two accesses leaves the rule in
+  // force.
+  localparam real RATED_PERIOD_NS = 0.943;
+
+  int    reg_edge = 0;
+  int    port_high_reg_edges = 0;    // edges that sample reg_rst_n high since it fell
+  logic  access_open = 1'b0;         // request up and not yet acknowledged
+  logic  access_timed = 1'b0;
+  logic  access_disturbed = 1'b1;    // a reset acted during the latest access
+  int    access_first = 0;           // S of the latest access
+  int    access_due = 0;
+  int    access_take = 0;               // T of the next access
+  string access_name = "";
+  int    accesses_timed = 0;
+
   always @(negedge rst_n) begin
     core_reset_reg_edges = 0;
     core_high_reg_edges = 0;
   end
+
+  always @(negedge reg_rst_n) port_high_reg_edges = 0;
 
   always @(posedge reg_clk) begin
     if (reg_rst_n) begin
@@ -869,7 +893,10 @@ module ldpc_tb;
     if (rst_n) core_high_reg_edges = core_high_reg_edges + 1;
 
     // The requester answers within half a cycle, so reg_req is judged as sampled one edge earlier.
+    // An edge that samples reg_req at 0 leaves reg_ack at 0, whether it was 1 before or not.
     if (reg_ack && !reg_ack_before && !reg_req_before && reg_powered_up) fail("reg_ack rose with no request");
+    if (reg_ack && reg_ack_before && !reg_req_before && reg_powered_up)
+      fail("reg_ack still 1 after an edge that sampled reg_req at 0");
     if (!reg_ack && reg_ack_before && reg_req_before && reg_rst_n) fail("reg_ack fell while reg_req was still 1");
 
     // Register-side reset: 0 from edge 3 until the fourth edge that samples reg_rst_n high
@@ -880,6 +907,35 @@ module ldpc_tb;
     // rise at edge 1 or 2, but not from edge 3 up to the fourth edge that samples rst_n high.
     if (reg_ack && !reg_ack_before && reg_powered_up && core_reset_reg_edges > 3 && core_high_reg_edges <= 4)
       fail("reg_ack rose during core reset");
+
+    // Access latency, with reg_ack as set at the edge before
+    reg_edge = reg_edge + 1;
+    if (reg_rst_n) port_high_reg_edges = port_high_reg_edges + 1;
+    if (access_open && reg_ack) begin
+      access_open = 1'b0;
+      if (access_timed && !access_disturbed) accesses_timed++;
+      access_take = reg_edge - 6;
+      if (access_timed && !access_disturbed && reg_edge - 1 != access_due)
+        fail($sformatf("%s acknowledged %0d edges after the edge that first sampled reg_req, not %0d", access_name,
+                       reg_edge - 1 - access_first, access_due - access_first));
+    end
+
+    // A request that falls unanswered was cut by a reset
+    if (access_open && !reg_req) begin
+      access_open = 1'b0;
+      access_disturbed = 1'b1;
+    end
+    if (reg_req && !reg_req_before) begin
+      access_first = reg_edge;
+      access_due = (reg_edge > access_take + 10 ? reg_edge : access_take + 10) + 5;
+      access_timed = !access_disturbed && period_ns > 0.99 * RATED_PERIOD_NS && period_ns < 1.01 * RATED_PERIOD_NS;
+      access_disturbed = 1'b0;
+      access_open = 1'b1;
+      access_name = reg_write ? "write" : "read";
+      access_name = $sformatf("%s of %h, previous request taken %0d edges earlier,", access_name, reg_addr,
+                              access_first - access_take);
+    end
+    if (access_open && (port_high_reg_edges <= 4 || core_high_reg_edges <= 4)) access_disturbed = 1'b1;
     reg_ack_before = reg_ack;
     reg_req_before = reg_req;
   end
@@ -934,7 +990,9 @@ module ldpc_tb;
     if (expect_abort) fail("abort word never delivered");
     if (delivered_frames > 0 && first_word_exact == 0) fail("bench: no first word was judged on the exact time");
     check_counters();
-    $display("run of %0d cycles, %0d first words judged on the exact time", cycle, first_word_exact);
+    if (accesses_timed == 0) fail("bench: no register access was timed");
+    $display("run of %0d cycles, %0d first words judged on the exact time, %0d register accesses timed", cycle,
+             first_word_exact, accesses_timed);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d checks failed", failures);
     $finish;
@@ -1311,13 +1369,14 @@ module ldpc_tb;
     if (delivered_sequence != expected) fail("delivered sequence numbers do not count every start");
   endtask
 
-  // REGISTER PORT ACROSS A CORE RESET
+  // REGISTER PORT ACROSS RESETS
   // The requester is driven here directly, with the job queue idle. A short core reset
   // first comes before the acknowledge, and the write is carried out after it. It then
   // comes while reg_req is held after an acknowledged write, with the hold swept over
   // several cycles. That write must not be repeated, reg_ack must stay 1 until reg_req
   // falls, and the read raised at once after it must return data that the core read.
-  // Last, a read's reg_rdata must hold through a reset in the same window.
+  // A read's reg_rdata must then hold through a reset in the same window. Last, a
+  // register-side reset comes while a read or write of ITER_LIMIT waits for reg_ack.
   task automatic core_pulse(real width_ns);
     rst_n = 1'b0;
     #(width_ns);
@@ -1355,6 +1414,74 @@ module ldpc_tb;
     @(negedge reg_clk);
     if (reg_ack) fail("reg_ack still 1 a cycle after reg_req fell");
     for (int waited = 0; reg_ack && waited < 40; waited++) @(negedge reg_clk);
+  endtask
+
+  // Edge 0 is the first rising edge that samples the request, and reg_ack would rise at
+  // edge 5 without a reset. The register-side reset falls 0.6 ns after edge fall, and
+  // reg_req falls with it or late edges after it. From the first edge that samples
+  // reg_req at 0, reg_ack must stay 0, also at the first two edges of the reset, where
+  // the port can still complete the access. The access may or may not have been
+  // performed and is repeated once the port takes requests again. The next request is
+  // first sampled at the fifth edge that samples reg_rst_n high, the first edge that can
+  // take it, so that the access after it is timed again.
+  task automatic register_side_trial(logic write, int fall, int late);
+    logic [31:0] previous = {28'd0, expected_iter_limit};
+    logic [31:0] value = write ? 32'(2 + fall + 3 * late) : previous;
+    logic        sampled;
+    logic        acknowledged = 1'b0;
+    int          waited;
+    string       label;
+    string       outcome;
+
+    label = $sformatf("ITER_LIMIT, reg_rst_n falling after edge %0d, reg_req at 0 from edge %0d", fall,
+                      fall + late + 1);
+    if (write) label = {"write of ", label};
+    else label = {"read of ", label};
+
+    // The port takes a request only once the acknowledge of the one before has passed back
+    // through its synchronizer. The request waits four cycles, so that edge 0 takes it.
+    repeat (4) @(negedge reg_clk);
+    request_raise(write, ADDR_ITER_LIMIT, value);
+
+    // Reset entry and release, up to the fourth edge that samples reg_rst_n high
+    for (int rising = 0; rising <= fall + 4 || reg_edges_high < 4; rising++) begin
+      @(posedge reg_clk);
+      sampled = reg_req;
+      #0.6;
+      if (reg_ack && !sampled)
+        fail($sformatf("%s: reg_ack is 1 after edge %0d, which sampled reg_req at 0", label, rising));
+      if (reg_ack && sampled) acknowledged = 1'b1;
+      if (reg_ack && !write && reg_rdata != previous)
+        fail($sformatf("%s: reg_rdata is %h with reg_ack at edge %0d", label, reg_rdata, rising));
+      if (rising == fall) reg_rst_n = 1'b0;
+      if (rising == fall + late) reg_req = 1'b0;
+      if (rising == fall + 4) reg_rst_n = 1'b1;
+    end
+    @(negedge reg_clk);
+    outcome = acknowledged ? "acknowledged before the reset" : "no acknowledge";
+
+    // Interrupted write read back
+    if (write) begin
+      request_raise(1'b0, ADDR_ITER_LIMIT, '0);
+      request_ack(waited);
+      if (waited >= 0 && reg_rdata != value && (acknowledged || reg_rdata != previous))
+        fail($sformatf("%s: ITER_LIMIT reads %h after the reset", label, reg_rdata));
+      if (reg_rdata == value) outcome = {outcome, ", write performed"};
+      else outcome = {outcome, ", write not performed"};
+      request_end();
+    end
+
+    // Repeated access
+    request_raise(write, ADDR_ITER_LIMIT, value);
+    request_ack(waited);
+    if (waited >= 0 && !write && reg_rdata != previous)
+      fail($sformatf("%s: repeated read returns %h, expected %h", label, reg_rdata, previous));
+    request_end();
+    if (write) begin
+      note_write(ADDR_ITER_LIMIT, value);
+      reg_read_check(ADDR_ITER_LIMIT, value, {label, ": ITER_LIMIT after the repeated write"});
+    end
+    $display("register-side reset, %s: %s", label, outcome);
   endtask
 
   task automatic run_register_reset();
@@ -1422,6 +1549,12 @@ module ldpc_tb;
       request_end();
       reg_read_check(ADDR_CORR_TABLE, {8'd0, CORR_TABLE_RESET}, "CORR_TABLE after a reset behind reg_ack");
     end
+
+    // Register-side reset while a request waits
+    reg_write_check(ADDR_ITER_LIMIT, 32'd4);
+    for (int write = 0; write < 2; write++)
+      for (int fall = 3; fall <= 5; fall++)
+        for (int late = 0; late < 2; late++) register_side_trial(1'(write), fall, late);
     check_counters();
   endtask
 
