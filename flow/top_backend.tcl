@@ -153,3 +153,54 @@ proc estimate_top_parasitics {} {
     read_spef -corner $corner ${base}_scaled_$corner.spef
   }
 }
+
+# RETURN WORD MARGIN
+# Every top run has missed hold at FF on engine return words into the return
+# links (R1 -38.7 ps, T10 -18.0 ps, R5 -10.0 ps, R7 -45.5 ps), because the
+# routed capture clock at a return link comes out later than the estimate
+# that the repairs work from (R7: +0.2 ps at global route, -61.6 ps routed,
+# on a stage gate 216 um from its leaf). Those paths have over 700 ps of setup
+# slack, so the hold repairs after the tree and at global route give the
+# registers that take an engine output 70 ps more hold uncertainty on their
+# clock pins, which covers R7's 62 ps (RETURN_HOLD_MARGIN_PS overrides it).
+# On R7's tree it took 1,100 more hold buffers to global route (T18), and
+# 50 ps took 590 (T17). Reports and sign-off keep the SDC's 8 ps.
+# The registers are found through the buffers that earlier repairs put
+# between them and the engine.
+proc return_word_clock_pins {} {
+  set pins {}
+  foreach engine [find_insts ldpc_engine] {
+    foreach iterm [$engine getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend pins {*}[registers_through_buffers [$iterm getNet]] }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc registers_through_buffers {net} {
+  set pins {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} { continue }
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match HB* $master]} {
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend pins {*}[registers_through_buffers [$output getNet]] }
+    } elseif {[[$load getMTerm] getName] eq "D" && [$inst findITerm CLK] ne "NULL"} {
+      lappend pins [get_pins "[$inst getName]/CLK"]
+    }
+  }
+  return $pins
+}
+
+proc set_return_word_margin {on} {
+  set pins [return_word_clock_pins]
+  if {![llength $pins]} { error "no register takes an engine output" }
+  if {!$on} {
+    unset_clock_uncertainty -hold $pins
+    return
+  }
+  set margin [expr {[info exists ::env(RETURN_HOLD_MARGIN_PS)] ? $::env(RETURN_HOLD_MARGIN_PS) : 70.0}]
+  set_clock_uncertainty -hold [expr {8.0 + $margin}] $pins
+  puts [format "return words: %d registers with %.1f ps of extra hold uncertainty" [llength $pins] $margin]
+}

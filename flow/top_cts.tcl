@@ -175,7 +175,9 @@ report_clock_skew -setup -scenes ss
 report_clock_skew -hold -scenes ff
 report_stage 5_cts_before_repair
 
+set_return_word_margin 1
 repair_after_tree
+set_return_word_margin 0
 
 # REPORTS
 estimate_parasitics -placement
