@@ -27,10 +27,13 @@ can be dropped when ``out_ready`` is high for only 133 cycles of every 4,800;
 a start within a few cycles of a complete codeword's last LLR pair that is
 itself truncated stops the output until a core reset; and the resets reach
 the ``reg_clk`` logic asynchronously. The register-port timing in these notes
-is that of the present RTL, which the release run R7 built and signed off at
-the engine; with release 1.1's RTL ``reg_ack`` rises within four ``reg_clk``
-edges and stays 0 from the assertion of either reset. No hand-off package
-has been built from R7. Figures measured for these
+is that of the present RTL, which the release runs R7 and R8 built and signed
+off at the engine. With release 1.1's RTL ``reg_ack`` rises within four
+``reg_clk`` edges and stays 0 from the assertion of either reset. The RTL
+between the mend of the ``reg_clk`` resets and commit bda5e79 (R7's) could
+raise ``reg_ack`` for a request lowered at the start of a register-side
+reset, and release 1.1's RTL cannot. No hand-off package has been built from
+R7 or R8. Figures measured for these
 notes name the make target and the log or report that gave them.
 
 Outline, pins and layers

@@ -8,7 +8,7 @@ check and a status word. It targets ASAP7 at 943 ps (SS, 0.63 V, 100 C) with
 the product's approved cell list. Each engine holds 16 row units and 16 SRAM
 macros, and the block holds 128 macros.
 
-![routed top level with the eight routed engines merged (run R7)](doc/pictures/ldpc_top_layout.png)
+![routed top level with the eight routed engines merged (run R8)](doc/pictures/ldpc_top_layout.png)
 
 The design is **not signed off**. The last declared release is release 1.1
 (section Release), built by the release run R5. Three defects of the top's
@@ -19,25 +19,31 @@ cycles of a complete codeword's last LLR pair deleted that codeword's last
 column and stopped the output; and the resets' asynchronous assertion reached
 synchronous logic on `reg_clk`. The top's tree now balances the engines to the
 mean of its `clk` registers only. Release 1.1's RTL carries those defects.
+The mend of the `reg_clk` resets brought a fourth defect, mended in commit
+bda5e79: a request lowered at the start of a register-side reset could still
+get `reg_ack`. Release 1.1's RTL does not have that one.
 
-The release run R7 built both levels from a clean clone of commit 266b548,
-which holds the mended RTL, its bench and the engine's long-net buffers (E23).
-The engine reads **SIGNOFF PASS**, the first pass at either level. The top
-reads SIGNOFF OPEN: every item that fails is in
-[signoff/pending](signoff/pending) with its figure and cause. Its hold at FF
-is worse than R5's (-45.5 ps against -10.0 ps), all of it in engine 0's
-return link, so no release is declared from R7 (section Open). The RTL is
-frozen at commit ab87280 (the plan's section RTL freeze), with the engine's
-copies of the message-bank select (E10) and the three mends in the top since.
+The release run R8 built both levels from a clean clone of commit fe9a149,
+which holds every mend, its bench checks, and a top flow that leaves 70 ps
+of hold margin on the registers that take an engine output. The engine
+reads **SIGNOFF PASS**, as in R7. The top reads SIGNOFF FAIL: its slew pins
+are all met now, so the slew row had nothing left under it, and the
+port-register skew, met in R7, failed with no pending row. Both rows are
+corrected, and every item that fails is in [signoff/pending](signoff/pending)
+with its figure and cause. Hold at FF is -17.2 ps on 47 endpoints, better
+than R7's -45.5 ps but worse than R5's -10.0 ps, so no release is declared
+from R8 (section Open). The RTL is frozen at commit ab87280 (the plan's
+section RTL freeze), with the engine's copies of the message-bank select
+(E10) and the four mends in the top since.
 
-What is closed, from R7's sign-off: every check of the engine, and at the top
+What is closed, from R8's sign-off: every check of the engine, and at the top
 the bench, coverage, mutants, equivalence, gate-level simulation, crossings,
-power, constraints, setup at every corner, routing, DRC and LVS (on the merged
-GDS), the port-register skew, the levels check, the approved cell list and the
-SLVT share, with scan shift and four-state simulation on the final netlists.
-What is open at the top: hold at every corner (and at the engine boundary in
-flat timing), six slew pins, clock-pin slew, IR drop as sign-off models it,
-and the shift-mode reset bound against the locked limit (section Open).
+power, constraints, setup at every corner, slew, routing, DRC and LVS (on the
+merged GDS), the levels check, the approved cell list and the SLVT share,
+with scan shift and four-state simulation on the final netlists. What is
+open at the top: hold at FF and TT (and at the engine boundary in flat
+timing), the port-register skew, clock-pin slew, IR drop as sign-off models
+it, and the shift-mode reset bound against the locked limit (section Open).
 
 Every figure below names its run.
 
@@ -81,9 +87,18 @@ hold at every corner in one return link:
     SIGNOFF PASS ldpc_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF OPEN ldpc_top (not signed off): 23 passed; open: ir, slack, clocks, electrical, sdc; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-No release is declared from R7 and no hand-off package was built from it. The
-hand-off package of release 1.1 is R5's, with the defects that the mends
-remove. The ECO stage at each level is a flow stage that runs on that level's
+R8 (runs/index.rst, R8) is `make signoff` on a clean clone of commit
+fe9a149, which adds the register bridge's mend and the return words' hold
+margin (T18). Its engine repeats R7. Its top misses hold at FF and TT on
+gated registers, and fails two checks on pending rows that the run showed
+out of date (slew met, the port-register skew missed):
+
+    SIGNOFF PASS ldpc_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL ldpc_top (not signed off): 23 passed; failed: clocks, electrical; open: ir, slack, sdc; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+No release is declared from R7 or R8, and no hand-off package was built from
+either. The hand-off package of release 1.1 is R5's, with the defects that
+the mends remove. The ECO stage at each level is a flow stage that runs on that level's
 routed database, and there is no layout-specific ECO script or patch.
 
 Release 1.0 was commit 419354c, built by R1, with SIGNOFF FAIL at both
@@ -116,42 +131,42 @@ level).
 
 ## Targets and results
 
-The figures of R7 come from commit 266b548, those of R5 from commit 50f3f2e, those of R6 from commit cd0b0cd (the same stages), those of E23 from commit 9cd8d6f's engine global route on R5's tree, those of R3 from commit 8cb1630 (sign-off at 43adba2), those of
+The figures of R8 come from commit fe9a149, those of R7 from commit 266b548, those of R5 from commit 50f3f2e, those of R6 from commit cd0b0cd (the same stages), those of E23 from commit 9cd8d6f's engine global route on R5's tree, those of R3 from commit 8cb1630 (sign-off at 43adba2), those of
 R1 from commit 419354c; older runs were made on the committed scripts of
 their day (runs/index.rst).
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
-| core clock, engine | 943 ps at SS, 28 ps uncertainty, 5% OCV | setup WNS +1.8 ps, TNS 0, after the ECO stage (routed -16.2 ps) | R7 (as E23) |
-| core clock, top | 943 ps at SS | setup WNS +0.8 ps at SS, every corner met in both modes (routed -29.7 ps); R5 +0.9 ps | R7 |
-| across the hierarchy | 943 ps at SS, no hold violation at FF, in both modes | flat, functional mode: setup +1.8 ps inside the engines and +22.9 ps through the engine boundaries, -41.9 ps on 17 endpoints from input ports (`out_ready`, `rst_n`), where the flat run counts the port budgets from a register inside an engine; hold at FF +1.6 ps inside the engines, -47.0 ps through the boundaries on 55 endpoints (engine 0's return words; R5 +21.6 ps) and 12 more at the top's own endpoints; shift mode met (setup +756.7 ps, hold +3.4 ps) | R7 |
-| hold at FF, engine | no violation | met at every corner (+3.0 ps at SS, +5.2 ps at TT, +1.6 ps at FF) | R7 (as E23) |
-| hold at FF, top | no violation | -45.5 ps at FF on 67 endpoints (1.97 ns in all), -34.8 ps at TT on 54 and -24.5 ps at SS on 43, all return words of engine 0 into its return link (R5: -10.0 ps at FF on 6; R1: -38.7 ps on 90) | R7 |
-| clock trees | clock-pin slew 60 ps at TT, port registers within 47.2 ps | engine 28.8 ps at TT, port registers within 25.2 ps, met; top 67.7 ps on 14 of 4,642 pins (R5: 72.9 ps on 14), port registers within 28.3 ps at SS, met (R5: 45.4 ps) | R7 |
+| core clock, engine | 943 ps at SS, 28 ps uncertainty, 5% OCV | setup WNS +1.8 ps, TNS 0, after the ECO stage (routed -16.2 ps) | R8 (as R7 and E23) |
+| core clock, top | 943 ps at SS | setup WNS +1.9 ps at SS, every corner met in both modes (routed -16.8 ps); R7 +0.8 ps | R8 |
+| across the hierarchy | 943 ps at SS, no hold violation at FF, in both modes | flat, functional mode: setup +1.8 ps inside the engines and +1.6 ps through the engine boundaries, -63.3 ps on 21 endpoints from input ports (`out_ready`, `llr_data`, `rst_n`), where the flat run counts the port budgets from a register inside an engine; hold at FF +1.6 ps inside the engines, -1.8 ps through the boundaries on 1 endpoint (R7: -47.0 ps on 55) and -17.2 ps on 46 at the top's own endpoints; shift mode met (setup +692.2 ps, hold +6.4 ps) | R8 |
+| hold at FF, engine | no violation | met at every corner (+3.0 ps at SS, +5.2 ps at TT, +1.6 ps at FF) | R8 (as R7 and E23) |
+| hold at FF, top | no violation | -17.2 ps at FF on 47 endpoints (0.291 ns in all) and -7.8 ps at TT on 4, met at SS, every one behind a clock gate; engine 0's return words -3.4 ps (R7: -45.5 ps at FF on 67, all return words of engine 0; R5: -10.0 ps at FF on 6) | R8 |
+| clock trees | clock-pin slew 60 ps at TT, port registers within 47.2 ps | engine 28.8 ps at TT, port registers within 25.2 ps, met; top 103.1 ps on 22 of 4,642 pins (R7: 67.7 ps on 14), port registers within 63.96 ps at SS, 3 of 89 over (R7: 28.3 ps, met) | R8 |
 | clock balance, top | engines' registers balanced with the top's | engines' clock pins within -8.1 to +11.1 ps of the balance point at SS; their flops 100.9 ps after it, as the plan's section Timing budgets keeps | R1 |
 | port budgets and clocks | LLR in 425 ps, buffer manager 470 ps, register port 1.6 ns at 250 MHz, shift 100 MHz | written in the SDC; the sign-off checks of constraints pass at the engine | R1 |
-| sustained throughput | one codeword per 4,800 cycles; a frame in 133 consecutive cycles while its engine is idle, loading or waiting | 4,800 cycles, 0 codewords lost; every judged 133-cycle burst moved a whole frame over 38 starts at four burst phases, 0 dropped | R7, B1 |
+| sustained throughput | one codeword per 4,800 cycles; a frame in 133 consecutive cycles while its engine is idle, loading or waiting | 4,800 cycles, 0 codewords lost; every judged 133-cycle burst moved a whole frame over 38 starts at four burst phases, 0 dropped | R8, B1 |
 | output stall | one stall of up to 38,000 cycles loses nothing | 38,000-cycle stall at 15 iterations, nothing dropped | M3 |
-| bit-true decoding | model equals RTL | every frame of every bench run equal; gate-level runs equal | R7 |
-| mutants | 85% of 30, 70% of 20 in control | pass at both levels (engine 100%; top 93.3%, control 100%, the two survivors those of M9) | R7, M9 |
-| coverage | 90% of lines and branches | passes at both levels | R7 |
-| unapproved cells | 0 at each level | 0 unapproved and 0 clock drivers outside the clock list at both levels, final databases | R7 |
-| SLVT share | at most 32% of instances per level | engine 12.68% (5,100 of 40,229), top 3.74% (785 of 20,975) | R7 |
-| engine utilization | 53% | 54.8% ((cells + taps + macros) / core) at the fixed outline | R7 |
+| bit-true decoding | model equals RTL | every frame of every bench run equal; gate-level runs equal | R8 |
+| mutants | 85% of 30, 70% of 20 in control | pass at both levels (engine 100%; top 93.3%, control 100%, the two survivors those of M9) | R8, M9 |
+| coverage | 90% of lines and branches | passes at both levels | R8 |
+| unapproved cells | 0 at each level | 0 unapproved and 0 clock drivers outside the clock list at both levels, final databases | R8 |
+| SLVT share | at most 32% of instances per level | engine 12.68% (5,100 of 40,229), top 3.21% (712 of 22,166) | R8 |
+| engine utilization | 53% | 54.8% ((cells + taps + macros) / core) at the fixed outline | R8 (as R7) |
 | plain channels | at most 12 um | 10.37 um between engine columns, 34.56 um central channel | T2 |
 | free M6 tracks in the engine band | one third | 33.9% (1,054 of 3,105), final database | R1 |
-| engine cells | about 22,000 | 32,016 synthesized with the select copies (44,000 locked bound), 40,229 routed with buffers | R7 |
-| top cells | about 12,000 | 14,444 synthesized, 20,975 routed | R7 |
-| static IR drop | 2.5% per rail (1.5% top, 1.0% engine) | engine 0.92% at 114.0 mW; top 2.03% VDD, 2.02% VSS, worst over `g_engine[6]` and `g_engine[3]`, with each engine's current drawn at the middle of its straps (0.45% and 0.46% spread along them, `make ir-spread`) | R7 |
-| sign-off, engine | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass (R5 and R6: OPEN on one slew pin, 0.323 ns, which the long-net buffers of E23 removed) | R7 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass, DRC, LVS, routing, mutants and levels among them; slack (hold), electrical (6 slew pins), clocks (slew), sdc and ir open | R7 |
-| scan chains | every flop on a chain, chains by clock | engine 2 chains of 2,233; top 10 chains over its 4,634 flops, chains 0 to 7 through both chains of one engine; all shifted clean on the final netlists | R7 |
-| no unknown control output after reset | four-state simulation | out_valid, out_last, reg_ack known, final top netlist | R7 |
-| routing, DRC, LVS | clean | engine and top: 0 router violations, DRC and LVS pass (the top on the merged GDS) | R7 |
+| engine cells | about 22,000 | 32,016 synthesized with the select copies (44,000 locked bound), 40,229 routed with buffers | R8 (as R7) |
+| top cells | about 12,000 | 14,444 synthesized, 22,166 routed (R7: 20,975; the return words' hold margin took 1,131 more hold buffers) | R8 |
+| static IR drop | 2.5% per rail (1.5% top, 1.0% engine) | engine 0.92% at 114.0 mW; top 2.03% VDD, 2.02% VSS, worst over `g_engine[6]` and `g_engine[3]`, with each engine's current drawn at the middle of its straps (0.46% and 0.47% spread along them, `make ir-spread`) | R8 |
+| sign-off, engine | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass, as in R7 (R5 and R6: OPEN on one slew pin, 0.323 ns, which the long-net buffers of E23 removed) | R8 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass, DRC, LVS, routing, mutants and levels among them; slack (hold), sdc and ir open; clocks failed on the port-register skew and electrical on a slew row with nothing left under it, both rows now corrected (R7: OPEN) | R8 |
+| scan chains | every flop on a chain, chains by clock | engine 2 chains of 2,233; top 10 chains over its 4,642 flops, chains 0 to 7 through both chains of one engine; all shifted clean on the final netlists | R8 |
+| no unknown control output after reset | four-state simulation | out_valid, out_last, reg_ack known, final top netlist | R8 |
+| routing, DRC, LVS | clean | engine and top: 0 router violations, DRC and LVS pass (the top on the merged GDS) | R8 |
 
 The runs are listed in [runs/index.rst](runs/index.rst), with the release
-runs' own records under R1, R3, R5, R6 and R7. runs/signoff.csv holds the
-figures that sign-off recorded from R7 at both levels (written by `signoff run
+runs' own records under R1, R3, R5, R6, R7 and R8. runs/signoff.csv holds the
+figures that sign-off recorded from R8 at both levels (written by `signoff run
 --record`).
 
 ## Open
@@ -159,21 +174,40 @@ figures that sign-off recorded from R7 at both levels (written by `signoff run
 Closure is not finished, and every miss stays in signoff/pending with its
 figure and cause.
 
-- **Top hold at engine 0's return link (R7).** R7's top misses hold by
-  45.5 ps at FF on 67 endpoints, 34.8 ps at TT on 54 and 24.5 ps at SS on 43,
-  every one a return word of engine 0 into the stage registers of
-  `g_engine[0].u_return_link`. The mended top RTL (12-word return buffer) moved the top's
-  placement, and that return link's stage gate now hangs from the leaf
-  `clkbuf_3_2_1_clk` 216 um east of it, through two wire buffers, so its
-  registers are clocked at 605.9 ps at FF against the engine's data at
-  571.7 ps. The global route read hold met (+0.2 ps after one repair round),
-  the routed extraction -61.6 ps, and the ECO stage's swaps -45.5 ps; the
-  engine's ports drive those D pins directly, so no swap can add delay there.
-  Two of the six slew pins (0.377 and 0.334 ns) are on the same return link.
-  This is the class of T10 and T11b (a return-link stage gate far from its
-  leaf), back on a new placement; the fix has to come before routing, and no
-  run has tried one yet. Flat timing reads the same miss (-47.0 ps through
-  the engine boundary), and hold inside the engines is met by 1.6 ps.
+- **Top hold behind the clock gates (R8).** R7's top missed hold by
+  45.5 ps at FF on 67 endpoints, every one a return word of engine 0 into
+  its return link, whose stage gate hangs 216 um from its leaf
+  (`clkbuf_3_2_1_clk`, through two wire buffers); the global route read
+  those paths met and the routed extraction 62 ps worse. Moving late gates
+  to earlier taps after the tree (T16) was tried on R7's tree and dropped at
+  the tree: no tap near that gate is early enough, a gate moved to a far
+  tap gets the long leg again, and the collector's slot gates went back and
+  forth between two taps. The flow now gives the registers that take an
+  engine output 70 ps more hold margin in the repairs before routing (T17,
+  T18, commit fe9a149). In R8 the return words read -3.4 ps (their estimate
+  61 ps better than the extraction), and hold misses by 17.2 ps at FF on 47
+  endpoints and by 7.8 ps at TT on 4, the worst
+  `u_reg_file/iter_limit[3]` into `u_dispatcher/config_limit[3]`. Every
+  one of them is clocked behind a clock gate. The tree builder grows the
+  gates' tree apart from the ungated registers' tree below `wire9587`, and
+  on R8's final netlist the estimate reads the hold of gated endpoints
+  21 ps better than the extraction at the 5th percentile (39.5 ps at the
+  1st), against 9 ps for ungated ones, while the repairs before routing
+  leave gated registers the same 6 ps of margin as the rest. This is worse
+  than release 1.1's -10.0 ps on 6 endpoints (R5). The third attempt, T19,
+  gave every gated register 20 ps more margin at global route on R8's tree
+  (a scratch copy of the flow, not committed): routed with 0 violations, its
+  final stage reads setup +2.4 ps and hold -4.7 ps at FF (TNS -12.6 ps), for
+  2,084 more hold buffers and 7.5% more cell area. T19 was not signed off,
+  and the flow does not carry its margin yet.
+- **Top clock tree on R8's placement.** The port registers, met in R7 at
+  28.3 ps, lie within 63.96 ps at SS in R8 (3 of 89 over 47.15 ps, the
+  worst `g_engine[2].u_return_link/link_data[42]` 64 ps before the mean),
+  and the clock-pin slew reads 103.1 ps at TT on 22 of 4,642 pins (R7:
+  67.7 ps on 14). The tree step balances the 80 port registers that it
+  traces from the ports and delays only early leaves; why engine 2's link
+  registers came out early on R8's placement has not been traced. Six slew
+  pins of R7 are all met in R8.
 - **Engine slew, closed.** R5's and R6's engines met every check but the
   slew limit on one pin (0.323 ns against 0.32 ns), whose long net routes
   up to 1.8 times slower than its global-route estimate. After three failed
@@ -247,42 +281,50 @@ figure and cause.
   2.03% and 2.01% with the engine drawn as sign-off draws it (IR1). It
   fails above 1.5% and is the release's last step; sign-off's ir check
   still judges the top. Tried again on R3's top with signoff 1.6d, and
-  signed off on R5's and R7's, sign-off's check draws the current as before
-  (2.03% on VDD, 2.02% on VSS on R7, signoff 1.6d); `make ir-spread` on R7
-  gives 0.45% and 0.46%.
+  signed off on R5's, R7's and R8's, sign-off's check draws the current as
+  before (2.03% on VDD, 2.02% on VSS on R8, signoff 1.6d); `make ir-spread`
+  on R8 gives 0.46% and 0.47%.
 - **Shift-mode reset bound.** The resets' assertion path is bounded by one
   core period of each mode, 10 ns in the shift mode, which the locked
   max_delay_ns of 0.943 ns (stated for the crossings) does not allow; the
   crossings keep 0.943 ns in both modes.
-- **Flat timing.** On R7 hold inside the engines is met by 1.6 ps and setup
+- **Flat timing.** On R8 hold inside the engines is met by 1.6 ps and setup
   inside them by 1.8 ps. Through the engine boundaries setup is met by
-  22.9 ps, and hold misses by 47.0 ps on 55 endpoints, engine 0's return
-  words that sign-off names (R5: met by 21.6 ps); 12 more hold misses lie at
-  the top's own endpoints. Flat setup misses by 41.9 ps on 17 paths from
-  input ports (`out_ready`, `rst_n`), whose budgets the flat run counts from
-  a register inside an engine (R5: 56.4 ps on 8). The shift mode meets both
-  (setup +756.7 ps, hold +3.4 ps).
-- **Bench.** The top bench's nine runs took 53 s together in R7's sign-off,
-  beside the engine's sign-off and the top's DRC, against the 40 s that
-  sign-off asks; it passed with a note that over 40 s slows its gate-level
-  and mutant checks. The two new runs add about 7.4 s (`output_rate` 4.7 s,
+  1.6 ps, and hold misses by 1.8 ps on 1 endpoint (R7: 47.0 ps on 55, engine
+  0's return words); the other 46 hold misses lie at the top's own
+  endpoints, the ones that sign-off names. Flat setup misses by 63.3 ps on 21
+  paths from input ports (`out_ready`, `llr_data`, `rst_n`), whose budgets
+  the flat run counts from a register inside an engine (R7: 41.9 ps on 17).
+  The shift mode meets both (setup +692.2 ps, hold +6.4 ps).
+- **Bench.** The top bench's nine runs took 45 s together in R8's sign-off
+  (R7: 53 s), beside the engine's sign-off and the top's DRC, against the
+  40 s that sign-off asks; it passed with a note that over 40 s slows its
+  gate-level and mutant checks. The two new runs add about 7.4 s (`output_rate` 4.7 s,
   `truncate_tail` 2.6 s), and `output_rate` cannot be much shorter, since a
   frame must wait eight loads for its engine to load again. Statements of
   the interface note that the bench does not check exactly: the abort word's
-  first edge (10; the bench requires it by edge 12), the six-edge bound on
-  `reg_ack` (the bench waits up to 40 edges), and a frame's rate while its
-  engine decodes (the plan's about 700 cycles; no run judges it). At 12 row
+  first edge (10; the bench requires it by edge 12) and a frame's rate while
+  its engine decodes (the plan's about 700 cycles; no run judges it). The
+  bench times every register access outside resets against the note's rule
+  (`reg_ack` at the fifth edge after the port takes the request, 283
+  accesses in all); the first access after a reset is not timed, since the
+  note gives no figure for it. The note said until commit bda5e79 that
+  `reg_ack` rises within six edges of the edge that first samples `reg_req`.
+  That holds only from an idle port: a request raised as soon as `reg_ack`
+  falls waits for the previous acknowledge to clear and takes up to eight
+  edges, which a first version of the bench's check found in every run. At 12 row
   units the bench does not run as it stands (its first-word time is measured
   at 16 and it has no limit-11 vectors); `truncate_tail` and the frame span
   were run there once in a scratch copy (B1). A core reset that falls exactly
   on a rising `reg_clk` edge makes the bench's edge count and the
   synchronizer's differ by one, which no committed run hits.
-- **CI time.** CI took 19 min 35 s on a clean clone of 266b548 with an
-  empty home folder, beside R7's early stages, against an aim of 20.
-- **Release run time.** R7 took 3 h 37 min from a clean clone on this
-  machine (R5 3 h 36 min, R6 3 h 39 min), against the aim of about five
-  hours. The engine's detailed route took 58 minutes and the top's 1 h 14 min,
-  side by side, and the top's sign-off 61 minutes. `make release` resumes
+- **CI time.** CI took 20 min 11 s on a clean clone of fe9a149 with an
+  empty home folder, beside R8's early stages, against an aim of 20
+  (266b548: 19 min 35 s).
+- **Release run time.** R8 took 3 h 36 min from a clean clone on this
+  machine (R7 3 h 37 min, R5 3 h 36 min), against the aim of about five
+  hours. The engine's detailed route took 59 minutes and the top's 1 h 14 min,
+  side by side, and the top's sign-off about an hour. `make release` resumes
   after the steps that ended well, and records a sign-off FAIL and goes on.
 - **The top's scan outputs at global route.** `scan_out[0]`'s driver beside
   engine 0 drives a long wire to the die's bottom edge, which the global
@@ -329,8 +371,8 @@ It checks the code tables, the plan's base matrix and the model, tests the appro
 runs `signoff` on the bench, coverage and mutants (function checks) at both
 levels, takes the engine through global placement with the floorplan and
 constraint checks, and runs `signoff --early` at both levels. The steps run
-side by side (`CI_JOBS`, default 8). CI took 19 min 35 s on a clean clone
-of 266b548, most of it in sign-off's top mutant run (section Open, CI time).
+side by side (`CI_JOBS`, default 8). CI took 20 min 11 s on a clean clone
+of fe9a149, most of it in sign-off's top mutant run (section Open, CI time).
 
 Other targets:
 
