@@ -40,13 +40,9 @@ CLOCK_MAX_WIRE_UM ?= $(if $(filter top,$(ROLE)),100,0)
 # LEAF_SPAN_UM moves a clock leaf buffer whose registers, with the buffer,
 # spread wider than this to their centroid, and splits the wider ones in two
 # (flow/backend.tcl, split_spread_leaves; 0 leaves them as the builder made
-# them). On by default at the engine since E18, where it took the worst
-# clock-pin slew after the tree from 61.4 to 32.5 ps at SS. Off at the top:
-# there (T12) it met the clock-pin slew limit at sign-off, but the port
-# registers spread to 70.9 ps against 47.2 ps and hold at FF fell from -7.0 to
-# -12.3 ps, and leaving the port registers' leaves as built (T13) kept their
-# latest leaf 52.7 ps after their mean.
-LEAF_SPAN_UM ?= $(if $(filter top,$(ROLE)),0,25)
+# them). 25 um at the engine and 40 um at the top, where the leaves of the
+# port registers stay as built and are balanced against each other.
+LEAF_SPAN_UM ?= $(if $(filter top,$(ROLE)),40,25)
 tree: $(OUT)/5_1_tree.odb
 $(OUT)/.tree.sha: $(OUT)/4_2_place.odb $(BACKEND) $(call stage,cts) FORCE
 	$(stamp)

@@ -332,8 +332,11 @@ proc bypass_buffer {inst} {
 # M2 and M3 fed the leaf of the detector's input registers, 176 ps after the
 # port registers' mean at FF at global route. The registers on such a net
 # move behind a leaf buffer of their own at their centroid, so that every
-# trunk net drives only tree cells.
-proc isolate_trunk_registers {clock_net} {
+# trunk net drives only tree cells. With a span (the top's LEAF_SPAN_UM),
+# registers that spread wider are cut into groups that fit it, each behind a
+# leaf buffer of its own: on R8's top one such leaf drove six registers over
+# 108 by 64 um and read 82.6 ps at TT against the 60 ps clock-pin slew limit.
+proc isolate_trunk_registers {clock_net {span 0}} {
   set nets [list $clock_net]
   foreach inst [tree_cells $clock_net] {
     set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
@@ -352,12 +355,15 @@ proc isolate_trunk_registers {clock_net} {
       if {[regexp {^(BUF|ICG)} [$master getName]] || [$master isBlock]} { incr tree } else { lappend registers $iterm }
     }
     if {!$tree || ![llength $registers]} { continue }
-    set xs [lmap iterm $registers {lindex [$iterm getAvgXY] 1}]
-    set ys [lmap iterm $registers {lindex [$iterm getAvgXY] 2}]
-    set buffer [expr {[llength $registers] > 6 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
-    insert_buffer -buffer_cell $buffer -load_pins [lmap iterm $registers {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}] \
-      -location [list [um [mean $xs]] [um [mean $ys]]] -buffer_name trunk_leaf_$count -net_name trunk_leaf_net_$count
-    incr count
+    set groups [expr {$span > 0 ? [split_by_span $registers [dbu $span]] : [list $registers]}]
+    foreach group $groups {
+      set xs [lmap iterm $group {lindex [$iterm getAvgXY] 1}]
+      set ys [lmap iterm $group {lindex [$iterm getAvgXY] 2}]
+      set buffer [expr {[llength $group] > 6 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+      insert_buffer -buffer_cell $buffer -load_pins [lmap iterm $group {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}] \
+        -location [list [um [mean $xs]] [um [mean $ys]]] -buffer_name trunk_leaf_$count -net_name trunk_leaf_net_$count
+      incr count
+    }
     incr moved [llength $registers]
   }
   puts "trunk registers: $moved moved behind $count leaf buffers"
@@ -379,12 +385,12 @@ proc repair_clock_wires {} {
 }
 
 # The wire repair that follows may leave registers on a trunk again.
-proc separate_trunks {clock_net} {
+proc separate_trunks {clock_net {span 0}} {
   foreach round {0 1 2} {
-    if {![isolate_trunk_registers $clock_net]} { return }
+    if {![isolate_trunk_registers $clock_net $span]} { return }
     repair_clock_wires
   }
-  if {[isolate_trunk_registers $clock_net]} { error "registers remain on trunk nets after three rounds" }
+  if {[isolate_trunk_registers $clock_net $span]} { error "registers remain on trunk nets after three rounds" }
 }
 
 # SPREAD LEAVES
@@ -619,7 +625,8 @@ proc first_registers {nets sinks direction} {
       set inst [$iterm getInst]
       if {[dict exists $sinks $inst]} { dict set found $inst [dict get $sinks $inst]; continue }
       if {[[$inst getMaster] isBlock]} { continue }
-      if {$direction eq "forward" && "CLK" in [lmap pin [$inst getITerms] {[$pin getMTerm] getName}]} { continue }
+      # A register of another clock ends the path too.
+      if {"CLK" in [lmap pin [$inst getITerms] {[$pin getMTerm] getName}]} { continue }
       foreach pin [$inst getITerms] { if {[$pin $next_side] && [$pin getNet] ne "NULL"} { lappend nets [$pin getNet] } }
     }
   }

@@ -314,7 +314,7 @@ proc clock_sink_buffers {threshold} {
 proc port_register_skew {aim} {
   set block [ord::get_db_block]
   set clock_net [[$block findBTerm clk] getNet]
-  set registers [port_registers $clock_net {llr_* out_ready} {out_valid out_data* out_last}]
+  set registers [top_port_registers $clock_net]
   set bypassed 0
   set lifted 0
   set added 0

@@ -154,19 +154,19 @@ proc estimate_top_parasitics {} {
   }
 }
 
-# RETURN WORD MARGIN
-# Every top run has missed hold at FF on engine return words into the return
-# links (R1 -38.7 ps, T10 -18.0 ps, R5 -10.0 ps, R7 -45.5 ps), because the
-# routed capture clock at a return link comes out later than the estimate
-# that the repairs work from (R7: +0.2 ps at global route, -61.6 ps routed,
-# on a stage gate 216 um from its leaf). Those paths have over 700 ps of setup
-# slack, so the hold repairs after the tree and at global route give the
+# HOLD MARGINS AT THE REPAIRS
+# The routed capture clock of a register behind a clock gate comes out later
+# than the estimate that the repairs work from, and most of all at the return
+# links, whose stage gates can hang a long wire away from their leaf. The
+# hold repairs after the tree and at global route therefore give the
 # registers that take an engine output 70 ps more hold uncertainty on their
-# clock pins, which covers R7's 62 ps (RETURN_HOLD_MARGIN_PS overrides it).
-# On R7's tree it took 1,100 more hold buffers to global route (T18), and
-# 50 ps took 590 (T17). Reports and sign-off keep the SDC's 8 ps.
-# The registers are found through the buffers that earlier repairs put
-# between them and the engine.
+# clock pins (RETURN_HOLD_MARGIN_PS overrides it), and the repair at global
+# route gives every other register behind a clock gate 20 ps more
+# (GATED_HOLD_MARGIN_PS). Those paths have hundreds of picoseconds of setup
+# slack. runs/index.rst gives the runs that set the two figures. Reports and
+# sign-off keep the SDC's 8 ps.
+# The return-word registers are found through the buffers that earlier
+# repairs put between them and the engine.
 proc return_word_clock_pins {} {
   set pins {}
   foreach engine [find_insts ldpc_engine] {
@@ -193,14 +193,45 @@ proc registers_through_buffers {net} {
   return $pins
 }
 
-proc set_return_word_margin {on} {
+proc gated_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} { continue }
+    foreach sink [tree_sinks $net] { lappend pins [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"] }
+  }
+  return $pins
+}
+
+# With gated set, the gated registers get their margin first, and the return
+# words' larger one then takes over on their pins.
+proc set_hold_margins {on {gated 0}} {
   set pins [return_word_clock_pins]
   if {![llength $pins]} { error "no register takes an engine output" }
+  set gated_pins [expr {$gated ? [gated_clock_pins] : {}}]
+  if {$gated && ![llength $gated_pins]} { error "no register behind a clock gate" }
   if {!$on} {
+    if {$gated} { unset_clock_uncertainty -hold $gated_pins }
     unset_clock_uncertainty -hold $pins
     return
+  }
+  if {$gated} {
+    set gated_margin [expr {[info exists ::env(GATED_HOLD_MARGIN_PS)] ? $::env(GATED_HOLD_MARGIN_PS) : 20.0}]
+    set_clock_uncertainty -hold [expr {8.0 + $gated_margin}] $gated_pins
+    puts [format "gated registers: %d with %.1f ps of extra hold uncertainty" [llength $gated_pins] $gated_margin]
   }
   set margin [expr {[info exists ::env(RETURN_HOLD_MARGIN_PS)] ? $::env(RETURN_HOLD_MARGIN_PS) : 70.0}]
   set_clock_uncertainty -hold [expr {8.0 + $margin}] $pins
   puts [format "return words: %d registers with %.1f ps of extra hold uncertainty" [llength $pins] $margin]
+}
+
+# PORT REGISTERS
+# Sign-off's port-register skew counts every register on a path from or to a
+# port that carries a budget in the functional mode, the first flop of each
+# scan chain among them.
+set top_port_inputs {llr_* out_ready scan_in*}
+set top_port_outputs {out_valid out_data* out_last scan_out*}
+proc top_port_registers {clock_net} {
+  return [port_registers $clock_net $::top_port_inputs $::top_port_outputs]
 }

@@ -41,14 +41,11 @@ if {$step eq "tree"} {
   remove_delay_buffers $clock_net
   repair_clock_wires
   # Registers off the trunk nets (run T7; the default since T10).
-  if {$::env(TRUNK_LEAVES)} { separate_trunks $clock_net }
+  if {$::env(TRUNK_LEAVES)} { separate_trunks $clock_net $::env(LEAF_SPAN_UM) }
   # Leaves that spread wider than LEAF_SPAN_UM are cut (split_spread_leaves),
-  # except those of the port registers, which are balanced below.
-  set port_inputs {llr_* out_ready}
-  set port_outputs {out_valid out_data* out_last}
-  split_spread_leaves $clock_net [port_registers $clock_net $port_inputs $port_outputs]
+  # except those of the port registers, which are balanced at the end.
+  split_spread_leaves $clock_net [top_port_registers $clock_net]
   balance_gated_branches $clock_net
-  balance_port_registers $clock_net $port_inputs $port_outputs
 
   # ENGINE TREE
   # A buffer at the port drives a buffer in the central channel's middle,
@@ -151,6 +148,11 @@ if {$step eq "tree"} {
   }
   puts "delay buffers ahead of the engines' tree [dict get $added engines], ahead of the registers' tree [dict get $added registers]"
 
+  # PORT REGISTERS
+  # Balanced last, on the legalized tree with the engines' branch and every
+  # delay buffer in place, since each of those moves their arrivals.
+  legalize
+  balance_port_registers $clock_net $top_port_inputs $top_port_outputs
   legalize
   check_placement -verbose
   global_connect
@@ -175,9 +177,9 @@ report_clock_skew -setup -scenes ss
 report_clock_skew -hold -scenes ff
 report_stage 5_cts_before_repair
 
-set_return_word_margin 1
+set_hold_margins 1
 repair_after_tree
-set_return_word_margin 0
+set_hold_margins 0
 
 # REPORTS
 estimate_parasitics -placement

@@ -31,7 +31,7 @@ if {$step eq "global"} {
   # Slew is repaired with a 35% margin: T4's global route left 35 pins over
   # the limit, and the detailed route 227, up to 50% over, most on the long
   # channel wires of the dispatch stages, which the global route reads short.
-  set_return_word_margin 1
+  set_hold_margins 1 1
   foreach round {1 2 3} {
     repair_design_every_mode -slew_margin 35
     repair_timing -setup -repair_tns 100 -setup_margin 10
@@ -46,7 +46,7 @@ if {$step eq "global"} {
     puts [format "repair round %d: setup %.1f ps, hold %.1f ps after the new route" $round $setup_wns $hold_wns]
     if {$setup_wns > -5.0 && $hold_wns > -2.0} { break }
   }
-  set_return_word_margin 0
+  set_hold_margins 0 1
 
   # REPORTS
   estimate_top_parasitics

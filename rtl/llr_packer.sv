@@ -134,9 +134,9 @@ module llr_packer
 
   // WORD SEQUENCER
   // One bit per half and group word, so the read mux has registered one-hot
-  // selects. A truncating start drops whatever is left of the truncated
-  // codeword's column. A codeword's last column belongs to a complete
-  // codeword, which a start no longer truncates, so it is always sent whole.
+  // selects. A truncating start drops the rest of the column being sent only
+  // when that column belongs to the codeword still loading (send_incomplete).
+  // A codeword's last column belongs to a complete codeword and is sent whole.
   localparam int PICKS = 2 * GROUP_WORDS;
   localparam logic [PICKS-1:0] PICK_FIRST = PICKS'(1) | (PICKS'(1) << GROUP_WORDS);
 
