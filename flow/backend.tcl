@@ -430,6 +430,14 @@ proc span_of {iterms} {
   return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
 }
 
+# How far a buffer stands from its registers' centroid, in x and y together.
+proc offset_of {inst iterms} {
+  lassign [[$inst findITerm Y] getAvgXY] found x y
+  set cx [mean [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]]
+  set cy [mean [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]]
+  return [expr {abs($x - $cx) + abs($y - $cy)}]
+}
+
 proc place_at_centroid {inst iterms} {
   set master [$inst getMaster]
   set x [mean [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]]
@@ -439,12 +447,16 @@ proc place_at_centroid {inst iterms} {
 }
 
 #
+# With an offset (at the top), a leaf whose buffer stands farther than that
+# from its registers' centroid, in x and y together, moves there as well: on
+# T20e's top the leaves of a return link's link clock stood in the central
+# channel, 30 um below and 30 um beside their registers, inside the span.
 # A leaf that holds any of the registers in `kept` stays as built. At the top
 # those are the port registers, which are balanced against each other after
 # this step by delay cells that only hold early leaves back: on T12, moving
 # their leaves left the output skid's out_valid 71 ps after the port
 # registers' mean at SS, against 47.2 ps.
-proc split_spread_leaves {clock_net {kept {}}} {
+proc split_spread_leaves {clock_net {kept {}} {offset 0}} {
   set span [expr {[info exists ::env(LEAF_SPAN_UM)] ? $::env(LEAF_SPAN_UM) : 0}]
   if {$span <= 0} { return 0 }
   set block [ord::get_db_block]
@@ -475,7 +487,8 @@ proc split_spread_leaves {clock_net {kept {}}} {
       }
     }
     if {$tree || ![llength $registers]} { continue }
-    if {[span_of [concat $registers [list [$inst findITerm Y]]]] <= $limit} { continue }
+    set off_centre [expr {$offset > 0 && [offset_of $inst $registers] > [dbu $offset]}]
+    if {[span_of [concat $registers [list [$inst findITerm Y]]]] <= $limit && !$off_centre} { continue }
     set held 0
     foreach iterm $registers {
       if {[dict exists $keep "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]} { set held 1 }

@@ -44,7 +44,7 @@ if {$step eq "tree"} {
   if {$::env(TRUNK_LEAVES)} { separate_trunks $clock_net $::env(LEAF_SPAN_UM) }
   # Leaves that spread wider than LEAF_SPAN_UM are cut (split_spread_leaves),
   # except those of the port registers, which are balanced at the end.
-  split_spread_leaves $clock_net [top_port_registers $clock_net]
+  split_spread_leaves $clock_net [top_port_registers $clock_net] [expr {$::env(LEAF_SPAN_UM) / 2.0}]
   balance_gated_branches $clock_net
 
   # ENGINE TREE
