@@ -11,30 +11,23 @@ registers do is specified in the interface note. These notes give what the SoC
 needs to place, clock, constrain, power and test the block, and the figures
 behind it.
 
-The block is **not signed off**. Release 1.1 comes from the release run R5,
-a clean ``make signoff`` of commit 50f3f2e. Its sign-off verdict is SIGNOFF
-OPEN for the engine, which passes every check but electrical, where one slew
-pin is open. The top's verdict is SIGNOFF FAIL, and it failed only because the
-pending row for the port-register skew had nothing left under it. That row is
-now removed, so every failing item of both levels is on the pending list. The
-hand-off views come from the final databases of R5, and every miss that is
-still open is listed at the end with its figure. Run names (R1, R5, E11, T4e
-and so on) are those of the run table.
+The block is **not signed off**. Release 1.2 comes from the release run R9,
+a clean ``make signoff`` of commit 4cd375d, which builds the present RTL and
+flow. The engine reads SIGNOFF PASS. The top's open items are hold at FF,
+IR drop as sign-off models it and the shift-mode reset bound; each is on the
+pending list and at the end of these notes with its figure. The hand-off
+views come from the final databases of R9. Run names (R1, R9, E11, T4e and so
+on) are those of the run records. Figures measured for these notes name the
+make target and the log or report that gave them.
 
-Release 1.1's RTL predates three mends in the top (the plan's section RTL
-freeze). With its RTL a frame leaves at 8 words in 10 cycles, so codewords
-can be dropped when ``out_ready`` is high for only 133 cycles of every 4,800;
-a start within a few cycles of a complete codeword's last LLR pair that is
-itself truncated stops the output until a core reset; and the resets reach
-the ``reg_clk`` logic asynchronously. The register-port timing in these notes
-is that of the present RTL, which the release runs R7 and R8 built and signed
-off at the engine. With release 1.1's RTL ``reg_ack`` rises within four
-``reg_clk`` edges and stays 0 from the assertion of either reset. The RTL
-between the mend of the ``reg_clk`` resets and commit bda5e79 (R7's) could
-raise ``reg_ack`` for a request lowered at the start of a register-side
-reset, and release 1.1's RTL cannot. No hand-off package has been built from
-R7 or R8. Figures measured for these
-notes name the make target and the log or report that gave them.
+Releases 1.0 and 1.1 (runs R1 and R5) carry an earlier RTL. With it a frame
+leaves at 8 words in 10 cycles, so codewords can be dropped when
+``out_ready`` is high for only 133 cycles of every 4,800; a start within a
+few cycles of a complete codeword's last LLR pair that is itself truncated
+stops the output until a core reset; the resets reach the ``reg_clk`` logic
+asynchronously; and ``reg_ack`` rises within four ``reg_clk`` edges and
+stays 0 from the assertion of either reset. An integrator who holds one of
+those releases needs release 1.2.
 
 Outline, pins and layers
 ------------------------
@@ -103,7 +96,7 @@ The SDC assumes 28 ps of setup and 8 ps of hold uncertainty on each clock,
 which must cover the SoC's jitter. Every crossing between the two clocks is
 synchronized inside the block.
 
-The clock arrival at every register of R5's routed databases was measured, one
+The clock arrival at every register of R9's routed databases was measured, one
 corner a session on their extraction, midway between early and late arrival as
 the port budgets count it (make handoff,
 build/handoff/reports/clock_arrival_LEVEL_CORNER.txt). The engine figures are
@@ -119,34 +112,35 @@ engine's ``clk`` pin arrival in the top to that mean.
      - engines' registers at the top
      - engine alone, flops / SRAM clock pins (mean)
    * - SS
-     - 758.1 (708.8 to 811.8)
-     - 118.5
-     - 815.2 to 840.8
-     - 359.6 / 260.5
+     - 765.3 (700.1 to 885.7)
+     - 114.6
+     - 839.2 to 880.6
+     - 358.3 / 259.4
    * - TT
-     - 573.1 (536.8 to 619.4)
-     - 88.9
-     - 624.7 to 642.5
-     - 269.6 / 201.8
+     - 580.8 (532.3 to 688.7)
+     - 86.6
+     - 640.8 to 674.1
+     - 268.3 / 200.7
    * - FF
-     - 467.3 (439.0 to 509.0)
-     - 72.5
-     - 515.6 to 529.1
-     - 219.1 / 168.7
+     - 475.5 (435.6 to 573.3)
+     - 70.8
+     - 524.5 to 552.9
+     - 217.9 / 167.7
 
 The port budgets count from the mean arrival at the block's registers, not
 from the pin. The SoC tree must therefore treat the block's ``clk`` pin as a
-sink with 758.1 ps of insertion delay at SS (573.1 at TT, 467.3 at FF) and its
-``reg_clk`` pin as one with 118.5 ps (88.9, 72.5), and balance its own
+sink with 765.3 ps of insertion delay at SS (580.8 at TT, 475.5 at FF) and its
+``reg_clk`` pin as one with 114.6 ps (86.6, 70.8), and balance its own
 registers on the block's ports to those arrivals at each corner. Any skew left
-between them comes out of the budgets below. The delay scales by 1.62 from FF
-to SS on ``clk`` and by 1.63 on ``reg_clk``, so a SoC tree that scales
+between them comes out of the budgets below. The delay scales by 1.61 from FF
+to SS on ``clk`` and by 1.62 on ``reg_clk``, so a SoC tree that scales
 differently must be balanced at both ends of that range.
 
-The top's own registers spread over 103 ps at SS, and the engines' registers
-lie 57 to 83 ps after the top's mean (R5). Inside the block these figures are
-covered by the top's sign-off and by flat timing, which ran in both modes at
-SS and FF on R5's final netlists (R5, ``make flat-timing``).
+The top's own registers spread over 186 ps at SS, the latest those behind
+engine 0's return-link stage gate, and the engines' registers lie 74 to
+115 ps after the top's mean (R9). Inside the block these figures are covered
+by the top's sign-off and by flat timing, which ran in both modes at SS and
+FF on R9's final netlists (R9, ``make flat-timing``).
 
 Port budgets and interface slack
 --------------------------------
@@ -158,7 +152,7 @@ output loaded with 5 fF. A weaker driver or a heavier load comes out of the
 SoC's share.
 
 The slack is what the block leaves on its side of each budget, read back from
-R5's package in the functional mode, and in the shift mode for the scan ports
+R9's package in the functional mode, and in the shift mode for the scan ports
 (make handoff-check, build/handoff/check/ldpc_top_func/timing.txt and
 ldpc_top_shift/timing.txt). Setup is taken at SS and hold at FF.
 
@@ -173,46 +167,45 @@ ldpc_top_shift/timing.txt). Setup is taken at SS and hold at FF.
    * - detector
      - ``llr_valid``, ``llr_start``, ``llr_data`` in
      - 425 ps / 0
-     - 85.7
-     - 25.9
+     - 64.8
+     - 30.4
    * - buffer manager
      - ``out_ready`` in
      - 470 ps / 0
-     - 14.3
-     - 12.3
+     - 28.3
+     - 27.8
    * - buffer manager
      - ``out_valid``, ``out_last``, ``out_data`` out
      - 470 ps / 0
-     - 134.8
-     - 46.4
+     - 119.4
+     - 44.2
    * - register port
      - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` in
      - 1.6 ns / 0 on ``reg_clk``
-     - 2,153.5
-     - 23.8
+     - 2,107.3
+     - 26.3
    * - register port
      - ``reg_ack``, ``reg_rdata`` out
      - 1.6 ns / 0 on ``reg_clk``
-     - 2,160.2
-     - 60.6
+     - 2,161.0
+     - 56.4
    * - resets
      - ``rst_n``, ``reg_rst_n``
      - asynchronous, assertion bounded at 943 ps
-     - 54.7
+     - 54.2
      - no hold check
    * - scan, shift mode
      - ``scan_in`` in, ``scan_out`` out
      - 3.0 ns / 0 (30% of 10 ns)
-     - 6,657.6 in, 6,662.4 out (partial, see Read-back of the package)
-     - 134.2 in, 190.8 out
+     - 6,632.8 in, 6,625.0 out (partial, see Read-back of the package)
+     - 155.5 in, 219.2 out
 
-The tightest setup is ``out_ready`` at 14.3 ps. Every port meets hold at FF,
-the tightest ``out_ready`` at 12.3 ps, and the scan inputs meet it in the
-functional mode as well (23.5 ps at FF). R1 missed hold at FF on the
-detector's inputs, on ``out_ready`` and on the scan inputs, because the port
-registers that capture them arrived late against the registers' mean. In
-R5's sign-off the port registers lie within 45.4 ps of that mean at SS (limit
-47.2 ps), so the SoC needs no hold margin on these inputs beyond the budgets.
+The tightest setup is ``out_ready`` at 28.3 ps. Every port meets hold at FF,
+the tightest the register port's inputs at 26.3 ps, and the scan inputs meet
+it in the functional mode as well (18.7 ps at FF). The port registers that
+capture them lie within sign-off's 5% of the period of their mean arrival at
+every corner (R9's sign-off, clocks check), so the SoC needs no hold margin
+on these inputs beyond the budgets.
 ``scan_en`` and ``test_mode`` are static in both modes and have no budget.
 The request fields of the register port are held while ``reg_req`` is 1, and
 ``reg_rdata`` while ``reg_ack`` is 1, as the four-phase protocol requires, so
@@ -318,12 +311,12 @@ count its own drop against a budget of its own.
      - 1.0%
      - 0.92%
      - 0.86%
-     - R5
+     - R9
    * - top
      - 1.5%
      - 2.03%
      - 2.02%
-     - R5, open
+     - R9, open
    * - block, the sum
      - 2.5%
      - 2.95%
@@ -335,19 +328,18 @@ count its own drop against a budget of its own.
      - -0.38 points
      -
 
-The engine draws 114.0 mW on the workload at TT (R5), and its drop leaves
-0.08 and 0.14 points of its share unused. The top's new grid (M8 and M9 at
-2 um on a 6 um pitch, M7 pairs over each engine) took its drop from 9.81% and
-11.92% (S-T3) to 2.03% and 2.01% (S-T4e and R1), and R5's sign-off reads
-2.03% and 2.02%, worst over ``g_engine[6]`` and ``g_engine[3]``. Sign-off
+The engine draws 114.0 mW on the workload at TT (R9), and its drop leaves
+0.08 and 0.14 points of its share unused. The top's grid (M8 and M9 at 2 um
+on a 6 um pitch, M7 pairs over each engine) reads 2.03% and 2.02% in R9's
+sign-off, worst over ``g_engine[6]`` and ``g_engine[3]``. Sign-off
 draws each engine's current at the middle of its M6 straps, and M8 and M9 are
 already at the deck's widest straps, so under that model the block exceeds its
 budget by 0.45 points on VDD and 0.38 on VSS, and nothing is left for the SoC.
 The engine's cells draw their current along the straps, through the engine's
 M5 straps every 4.32 um. With the current spread so, the project's own check
-(``make ir-spread``, the last step of the release run) reads 0.45% on VDD and
-0.46% on VSS on R5's final top, and 2.03% and 2.01% with the current lumped
-as sign-off draws it (R5). The top's row stays open against sign-off's figure.
+(``make ir-spread``, the last step of the release run) reads 0.46% on VDD and
+0.47% on VSS on R9's final top, and 2.03% and 2.01% with the current lumped
+as sign-off draws it (R9). The top's row stays open against sign-off's figure.
 With the spread figure the block's sum is 1.37% on VDD and 1.32% on VSS, which
 would leave about 1.1 points to the SoC.
 
@@ -359,7 +351,7 @@ at 100 MHz. ``test_mode`` routes both resets around their synchronizers, so
 the tester controls them directly. Chains never mix clocks, and the reset
 synchronizers are on no chain. Every scan flop is an ``SDFH``, whose only
 output inverts, and each chain's ``scan_out`` driver restores the polarity.
-The chains were traced through R5's package netlists in the order of the
+The chains were traced through R9's package netlists in the order of the
 chain reports (make handoff, build/handoff/scan/scan_chains.txt).
 
 .. list-table:: Scan chains of ldpc_top
@@ -372,39 +364,32 @@ chain reports (make handoff, build/handoff/scan/scan_chains.txt).
      - route
      - inverters
      - ``scan_out`` against ``scan_in``
-   * - 0 to 6
+   * - 0 to 7
      - ``clk``
-     - 4,942 each
-     - 476
+     - 4,971 each
+     - 505
      - top flops, then engine n's chain 0 and chain 1 (2,233 flops each)
-     - 2
-     - true
-   * - 7
-     - ``clk``
-     - 4,939
-     - 473
-     - top flops, then engine 7's chains 0 and 1
      - 3
      - true
    * - 8
      - ``clk``
-     - 475
-     - 475
+     - 505
+     - 505
      - top flops nearest the middle of the die
      - 1
      - true
    * - 9
      - ``reg_clk``
-     - 83
-     - 83
+     - 89
+     - 89
      - the register port's ``reg_clk`` flops
      - 1
      - true
 
-A full load takes 4,942 shift cycles. Each chain port leaves 30% of the shift
+A full load takes 4,971 shift cycles. Each chain port leaves 30% of the shift
 period (3.0 ns) to the tester and the SoC's wiring. The capture mode is
 neither constrained nor signed off. The chains were shifted in simulation on
-R5's final netlists (``make scan-shift``, 2 chains at the engine and 10 at the
+R9's final netlists (``make scan-shift``, 2 chains at the engine and 10 at the
 top), and the trace confirms their order and polarity in the package's
 netlists. The package's scan/ldpc_top_chain_order.txt gives every flop
 of every chain with its polarity, for pattern generation.
@@ -424,8 +409,8 @@ On the installed kit it approves 347 of 835 cells (130 LVT, 130 RVT, 87 SLVT)
 and keeps a clock list of 84 (24 buffers, 40 inverters, 20 clock gates), as
 ``make cells`` reports in build/cells/summary.txt. The cell report of each
 routed level (make cell-report, build/flow/LEVEL/reports/6_cells.txt) found 0
-unapproved cells and 0 clock drivers outside the clock list, with 12.70% SLVT
-in the engine (5,087 of 40,049) and 4.12% in the top (820 of 19,923) (R5).
+unapproved cells and 0 clock drivers outside the clock list, with 12.68% SLVT
+in the engine (5,100 of 40,229) and 3.16% in the top (763 of 24,110) (R9).
 Any cell the SoC adds around the block, and any ECO inside it, must come from
 the same lists.
 
@@ -495,14 +480,14 @@ comment that names the script and the sources it came from.
      - register
      - off the mean at SS / TT / FF (ps)
    * - ``ldpc_top``, ``clk``
-     - ``u_llr_packer/g_half[0].g_row[2].row_data[87]``
-     - +0.4 / -0.2 / -0.5
+     - ``u_llr_packer/g_half[0].g_row[2].row_data[51]``
+     - -0.1 / -0.2 / +0.2
    * - ``ldpc_top``, ``reg_clk``
-     - ``u_reg_bridge/request_index[13]``
-     - -3.8 / -1.6 / -0.1
+     - ``u_reg_bridge/ack_delay[0]``
+     - -2.5 / -0.6 / +0.6
    * - ``ldpc_engine``, ``clk``
-     - ``g_row[13].u_row/v2c[3]``
-     - -0.1 / +0.1 / +0.2
+     - ``g_row[13].u_row/back_x[1]``
+     - -0.4 / +0.2 / +0.4
 
 Sign-off picks the reference register of each corner alone, so its budgets and
 ours count from points a few picoseconds apart.
@@ -533,43 +518,42 @@ Slack is reported, not judged.
      - unconnected pins
      - result
    * - ``ldpc_top``, func
-     - 9,841
-     - +0.9
-     - -10.0 (6 endpoints, TNS -32.3), -1.2 at TT (1), +7.7 at SS
-     - no input, the engines' ``VDD`` and ``VSS`` (16), 375 outputs
+     - 10,379
+     - +6.6
+     - -13.3 (24 endpoints, TNS -90.7), +10.4 at TT, +23.8 at SS
+     - no input, the engines' ``VDD`` and ``VSS`` (16), 418 outputs
      - pass
    * - ``ldpc_top``, shift
-     - 527, with 7,816 unconstrained
-     - +738.0
-     - +4.5
+     - 529, with 8,336 unconstrained
+     - +732.5
+     - +1.2
      - as above
      - pass, partial
    * - ``ldpc_engine``, func
      - 10,784
-     - +5.0
-     - +3.6
+     - +1.8
+     - +1.6
      - no input, 317 outputs
      - pass
    * - ``ldpc_engine``, shift
      - 1,861, with 5,423 unconstrained
-     - +9,066.3
-     - +5.8
+     - +9,073.0
+     - +6.4
      - as above
      - pass, partial
 
-These are the read-back of R5's package, and all four sessions passed. In the
-functional mode the top's hold at FF is -10.0 ps on 6 endpoints (32.3 ps in
-all) both in R5's sign-off and in the read-back, and -1.2 ps on one endpoint
-at TT in both. Setup at SS is +0.9 ps at the top and +5.0 ps at the engine in
-both, and the engine's hold at FF is +3.3 ps in sign-off and +3.6 ps in the
-read-back, so the package carries the timing that sign-off judged to within
-0.3 ps. The shift mode is partial. With the
+These are the read-back of R9's package, and all four sessions passed. In the
+functional mode the top's hold at FF is -13.3 ps on 24 endpoints (90.7 ps in
+all) both in R9's sign-off and in the read-back, and it is met at TT and SS
+in both. Setup at SS is +6.6 ps at the top and +1.8 ps at the engine in both,
+and the engine's hold at FF is +1.6 ps in both, so the package carries the
+timing that sign-off judged. The shift mode is partial. With the
 kit's Liberty, OpenSTA passes no clock through a clock gate whose ``SE`` is held at
 1, so every register behind a gate is unconstrained there. Sign-off times those registers, and a SoC
 timer that honours the gate's function will too.
 
 The check was seen to fail on bad copies of an earlier package (logs in
-build/handoff_dev), and these cases were not run again on R5's package.
+build/handoff_dev), and these cases were not run again on R9's package.
 With sdc/ldpc_top_func.sdc removed it stopped at the checksums. With the
 engine's SS SPEF cut in half and the checksums renewed, ``read_spef`` stopped
 it at a syntax error. With a port of the engine's functional SDC renamed, the
@@ -585,27 +569,27 @@ What the figures rest on
 - The top was placed on the placed engine's abstract and its tree and routes
   built on the views of the engine after its global route, whose LEF equals
   the routed engine's. Its ECO stage, final files, the package and its
-  read-back use the routed engine's views, as sign-off did (R5).
+  read-back use the routed engine's views, as sign-off did (R9).
 - One extraction serves all three corners, since the kit has one set of
   extraction rules.
 - The top's timing model and these notes time the engine only through its
   model. Paths inside the engines are covered by the engine's sign-off and by
-  flat timing (R5). On R1's netlists flat timing read the engines' return
+  flat timing (R9). On R1's netlists flat timing read the engines' return
   words 30.6 ps worse in hold at FF than the top's sign-off did through the
   engine's FF view (-61.2 against -30.6 ps, R1). The cause is the view.
   ``write_timing_model`` writes one arc from the clock to each output, the
   late one, and the early arrival is 0.84 to 0.91 of it at every corner
   (T10). The top's SDC therefore gives the engine views' early cell delays
-  0.86 in place of the global 0.95 from commit fb0d4ab on. R5 and the
-  package's top SDC carry that derate, and on R5 flat timing meets hold
-  through the engine boundaries by 21.6 ps. The package's timing models of
+  0.86 in place of the global 0.95. R9 and the package's top SDC carry that
+  derate, and on R9 flat timing reads hold through the engine boundaries at
+  -13.7 ps on 29 endpoints, engine 0's return words, which sign-off reads at -13.3 ps through the view. The package's timing models of
   both levels are written the same way, so an integrator who times hold
   through them needs an early derate of the same kind on them.
 - The read-back uses the kit's Liberty files as shipped. Sign-off reads a
   copy of the sequential libraries whose clock-gate arcs carry no condition,
   so it also times the registers behind the gates in the shift mode.
 - The package was made from the constraints that sign-off read and the final
-  databases of the release run, which were not rebuilt (R5).
+  databases of the release run, which were not rebuilt (R9).
 - IR drop assumes the plan's bump array and the workload's activity at TT.
 
 Open items
@@ -621,67 +605,52 @@ Open items
      - 2.03% on VDD and 2.02% on VSS against 1.5%, worst over ``g_engine[6]``
        and ``g_engine[3]``, with each engine's current drawn at the middle of
        its M6 straps. With the current spread along the straps the project's
-       own check (``make ir-spread``) reads 0.45% and 0.46% and passes.
-     - R5
+       own check (``make ir-spread``) reads 0.46% and 0.47% and passes.
+     - R9
    * - top hold
-     - -10.0 ps at FF on 6 of 9,636 endpoints (32.3 ps in all) and -1.2 ps at
-       TT on 1, in both modes, met at SS. The worst is the scan path from
-       ``g_engine[6].u_return_link/stage_data[7]`` into
-       ``g_engine[7].u_return_link/link_done`` (``SI``). Every port meets
-       hold. The global route ends at +0.7 ps after three repair rounds, and
-       a repair margin of 15 ps there ended no better.
-     - R5, T14
-   * - top slew
-     - 2 pins over 0.32 ns at SS in both modes,
-       ``g_engine[4].u_return_link/_247_/A`` at 0.338 ns and ``_229_/A`` at
-       0.335 ns
-     - R5
-   * - top clock-pin slew
-     - 72.9 ps at TT against 60 ps on 14 of 4,375 pins, worst
-       ``u_dispatcher/disp_data[45]``. Splitting the wide leaves meets it but
-       spreads the port registers to 70.9 ps, so the top keeps its leaves.
-     - R5, T12
+     - -13.3 ps at FF on 24 of 10,178 endpoints (90.7 ps in all), in both
+       modes, met at TT and SS. Twenty are return words of engine 0 into its
+       return link (``g_engine[0].u_return_link/stage_data``, the worst
+       ``stage_data[54]``), whose stage gate hangs from a leaf 216 um away
+       through two wire buffers; the other four are scan inputs behind clock
+       gates. Every port meets hold. The repair before routing gives those
+       registers 70 ps of hold margin, and the routed extraction reads those
+       paths 59 to 63 ps worse than the estimate that the repair works from.
+     - R9
    * - engines' clock balance
-     - the engines' flops lie 93.2 ps after the top registers' balance point
-       at SS and their clock pins within -18.5 to +8.0 ps of it (make final,
+     - the engines' flops lie 93.6 ps after the top registers' balance point
+       at SS and their clock pins within -15.6 to +27.7 ps of it (make final,
        build/flow/ldpc_top/reports/6_engine_clock.txt), kept on purpose (the
        plan's section Timing budgets)
-     - R5
-   * - engine slew
-     - 1 pin over 0.32 ns at SS in both modes, ``g_post[0].u_ram/_198_/A`` at
-       0.323 ns, driven from a scan flop's ``QN`` over a 74 um net. No
-       register has a faster twin, and a buffer needs a reroute.
-     - R5 (as R4), E20
+     - R9
    * - flat timing
      - in the functional mode (make flat-timing,
-       build/flow/flat_timing/summary.txt) setup is +5.0 ps inside the
-       engines and +17.3 ps through their boundaries, and -56.4 ps on 8
-       endpoints (TNS -137.7 ps) from the input ports ``out_ready`` and
-       ``rst_n``, where the flat run counts the port budgets from a register
-       inside an engine. Hold at FF is +3.7 ps inside the engines and
-       +21.6 ps through the boundaries, and -10.0 ps on 8 endpoints (TNS
-       -34.7 ps) at the top's own registers, the scan path above and the
-       output skid's status and credit registers. The shift mode meets setup
-       (+738.0 ps) and hold (+4.5 ps).
-     - R5
+       build/flow/flat_timing/summary.txt) setup is +1.8 ps inside the
+       engines and +4.6 ps through their boundaries, and -61.5 ps on 19
+       endpoints from input ports, where the flat run counts the port
+       budgets from a register inside an engine. Hold at FF is +1.6 ps inside
+       the engines, -13.7 ps on 29 endpoints through the boundaries (engine
+       0's return words) and misses on 27 of the top's own endpoints. The
+       shift mode meets setup (+732.5 ps) and misses hold by 1.6 ps on one
+       endpoint through an engine boundary.
+     - R9
    * - post-route repair
-     - the release's ECO stage swaps threshold voltages only (48 swaps at the
-       engine and 122 at the top in R5), so misses that need a buffer or a
+     - the release's ECO stage swaps threshold voltages only (157 swaps at
+       the top in R9, all for setup), so misses that need a buffer or a
        delay cell stay. The top's ECO with buffers and a reroute is a trial,
        whose router swept the whole top for an hour in its first iteration
        and left 1,254 violations. At the engine a reroute of the changed nets
        took about 15 minutes an iteration and stopped twice on a kept net's
        pin. The flow therefore repairs before routing instead.
-     - R5, T5e, T10e, E20
+     - R9, T5e, T10e, E20
    * - shift-mode reset bound
      - the resets' assertion path is bounded at 10 ns in the shift mode, which
        the locked 0.943 ns for the crossings does not allow
-     - R5
+     - R9
 
-The top's ``levels`` check stays open while the engine's verdict is OPEN.
-R5 meets the other items of release 1.0's list. The engine routes with 0
-violations and passes LVS, meets hold at every corner (+3.3 ps at FF) and
-meets the clock-pin slew limit (28.6 ps at TT). The top's port registers lie
-within 45.4 ps of their mean at SS against 47.2 ps, and the top bench's seven
-runs took 36.7 s of simulation in R5's sign-off (36.8 s in a bench-only run
-on R5's clone) against the 40 s that sign-off asks.
+R9 meets every other item: the engine signs off (routes with 0 violations,
+passes LVS, meets hold at every corner, +1.6 ps at FF, and the clock-pin slew
+limit, 28.8 ps at TT), and the top routes with 0 violations, passes DRC and
+LVS on the merged GDS, meets every slew, capacitance and clock-pin slew limit,
+and its port registers lie within 37.1 ps of their mean at SS against
+47.15 ps.

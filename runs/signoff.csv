@@ -19,16 +19,16 @@ ldpc_top,bench_codeword_interval_cycles,4800
 ldpc_top,bench_lost_codewords,0
 ldpc_top,bench_steady_from_ns,35958
 ldpc_top,bench_steady_to_ns,72169
-ldpc_top,cell_area_um2,3399.56
+ldpc_top,cell_area_um2,3598.1
 ldpc_top,core_area_um2,386045
 ldpc_top,die_area_um2,388327
 ldpc_top,excepted_endpoints,392
 ldpc_top,exceptions,10
-ldpc_top,hold_slack_ns,-0.017173
+ldpc_top,hold_slack_ns,-0.01334
 ldpc_top,max_delays_ns,10.943
 ldpc_top,period_ns,0.943
-ldpc_top,power_mw,915.879
-ldpc_top,setup_slack_ns,0.001909
+ldpc_top,power_mw,915.994
+ldpc_top,setup_slack_ns,0.006635
 ldpc_top,synth_cells,14444
 ldpc_top,timed_endpoints,20751
-ldpc_top,wire_length_um,502378
+ldpc_top,wire_length_um,503655
